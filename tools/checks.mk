@@ -180,7 +180,7 @@ flat-timing: check-netlists check-parasitics $(if $(IS_TOP),$(SRAM_LIBS))
 	@failed=0; for mode in $(CHECK_MODES); do \
 	  $(call timing_env,slow fast,$(CHECK_NETLISTS)) MODE=$$mode \
 	    SDC_FILE=$(PROJECT_DIR)/constraints/$(LEVEL)/$$mode.sdc BUDGETS_FILE=$(PROJECT_DIR)/constraints/$(PARTITION)/budgets.csv \
-	    REPORT_FILE=$(CHECKS)/flat_timing_$$mode.csv $(PNR) $(PROJECT_DIR)/scripts/flat_timing.tcl \
+	    REPORT_FILE=$(CHECKS)/flat_timing_$$mode.csv BUDGET_REPORT_FILE=$(CHECKS)/flat_budgets_$$mode.csv $(PNR) $(PROJECT_DIR)/scripts/flat_timing.tcl \
 	    2>&1 | tee $(CHECKS)/flat_timing_$$mode.log | grep -E '^(Design|Parasitics|Found|Mode|Flat|FLAT|Error|\[ERROR)'; \
 	  grep -q '^FLAT TIMING PASS' $(CHECKS)/flat_timing_$$mode.log || failed=1; \
 	done; \

@@ -30,11 +30,14 @@ endef
 
 # Equivalence of the placed netlist with the RTL
 # The checker refuses paths through links and inputs in its own folder, so it runs in the
-# real build folder with its inputs one folder below. Its control rule is off because the
-# chains join flops behind different clock gates, which it takes for crossings; scan_en
-# is held at 0, so the chains carry nothing, and glitches and crossings go unchecked.
-EQUIV_DIR = $(realpath $(LEVEL_BUILD))/equivalence
+# real build folder with its inputs one folder below. Its control rule is off by default
+# because the stitched chains join flops behind different clock gates, which it takes for
+# crossings; scan_en is held at 0, so the chains carry nothing. A netlist from before the
+# stitch can be checked with the rule on (EQUIV_CONTROL_RULE=on).
+EQUIV_NAME ?= equivalence
+EQUIV_DIR = $(realpath $(LEVEL_BUILD))/$(EQUIV_NAME)
 EQUIV_STAGE ?= 3_place
+EQUIV_CONTROL_RULE ?= off
 EQUIV_CLOCKS ?= clk
 EQUIV_CONSTANTS ?= scan_en: 0
 EQUIV_BUDGET_S ?= 900
@@ -61,7 +64,7 @@ equivalence: $(RESULTS)/$(EQUIV_STAGE).odb $(SYNTH_NETLIST_FILES)
 	  "coarse_cells: true" \
 	  "clock: [$(subst $(space),$(comma) ,$(EQUIV_CLOCKS))]" \
 	  "constants: {$(EQUIV_CONSTANTS)}" \
-	  "control_rule: off" \
+	  "control_rule: $(EQUIV_CONTROL_RULE)" \
 	  "hints: ['in/stages']" \
 	  "threads: $(NUM_CORES)" \
 	  "budget_wall_s: $(EQUIV_BUDGET_S)" \
