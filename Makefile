@@ -62,6 +62,8 @@ ORFS = cd $(LEVEL_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefil
 # A stage runs again when the content of its inputs changes, not their dates: each
 # stage depends on a list of input hashes that is rewritten only when it differs.
 hooks = $(wildcard $(foreach name,$(1),$($(name))))
+# Scripts that a hook sources
+SOURCED_HOOKS = $(LEVEL_DIR)/hit_buffers.tcl
 SYNTH_INPUTS = $(VERILOG_FILES) $(wildcard $(PROJECT_DIR)/constraints/$(LEVEL)/*) \
   $(PROJECT_DIR)/tools/synth.tcl $(CONFIG) $(LEVEL_INPUTS)
 FLOORPLAN_INPUTS = $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(CONFIG) \
@@ -71,7 +73,7 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(CONFIG) \
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONFIG) \
   $(call hooks,PRE_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL \
     PRE_IO_PLACEMENT_TCL POST_IO_PLACEMENT_TCL PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL \
-    PRE_RESIZE_TCL POST_RESIZE_TCL PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL)
+    PRE_RESIZE_TCL POST_RESIZE_TCL PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL) $(wildcard $(SOURCED_HOOKS))
 CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONFIG) $(wildcard $(PROJECT_DIR)/constraints/$(LEVEL)/*) \
   $(call hooks,PRE_CTS_TCL POST_CTS_TCL)
 ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(CONFIG) \
@@ -249,8 +251,9 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 
 # SRAM views at run time
 # The kit's limit of 0.04 ns on address and mask pins binds no cell at the slow corner,
-# so the flow and sign-off read a copy that sets 0.15 ns there. The timer takes a
-# transition limit only on clocks, ports or the whole design, so the SDC cannot.
+# so the flow and the own checks read a copy that sets 0.15 ns there. The timer takes a
+# transition limit only on clocks, ports or the whole design, so the SDC cannot. Sign-off
+# reads the kit's own view and lists these pins as exceptions.
 # The copies also depend on this file, since a copy made by an older rule would otherwise stay.
 $(KIT_BUILD)/%.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib $(PROJECT_DIR)/Makefile
 	mkdir -p $(@D)
@@ -263,6 +266,25 @@ $(KIT_BUILD)/%.lef: $(SRAM_KIT)/lef/%.lef $(PROJECT_DIR)/Makefile
 
 .PHONY: kit
 kit: $(SRAM_LIBS) $(SRAM_LEFS)
+
+# Generated sign-off configuration of the partition
+# The committed copies in signoff/ must equal these, which sign-off's rebuilt check holds.
+# The feed points come from the top's floorplan, where its met5 straps cross the partition.
+GENERATED = $(PROJECT_DIR)/build/$(PARTITION)/generated
+TOP_FLOORPLAN = $(PROJECT_DIR)/build/oshakati_tf/results/sky130hd/oshakati_tf/base/2_floorplan.odb
+.PHONY: generated refresh-generated
+generated: $(GENERATED)/$(PARTITION).budgets.toml $(GENERATED)/$(PARTITION).feeds.toml
+
+$(GENERATED)/$(PARTITION).budgets.toml: $(PROJECT_DIR)/constraints/$(PARTITION)/budgets.csv $(PROJECT_DIR)/scripts/budget_limits.tcl
+	mkdir -p $(@D)
+	tclsh $(PROJECT_DIR)/scripts/budget_limits.tcl $< $@
+
+$(GENERATED)/$(PARTITION).feeds.toml: $(TOP_FLOORPLAN) $(PROJECT_DIR)/scripts/partition_feeds.tcl
+	mkdir -p $(@D)
+	ODB_FILE=$< PARTITION=$(PARTITION) OUT_FILE=$@ $(PNR) $(PROJECT_DIR)/scripts/partition_feeds.tcl
+
+refresh-generated: generated
+	cp $(GENERATED)/$(PARTITION).budgets.toml $(GENERATED)/$(PARTITION).feeds.toml $(PROJECT_DIR)/signoff/
 
 # Early sign-off of the placed layout
 SIGNOFF_CONFIG ?= $(PROJECT_DIR)/signoff/$(LEVEL).toml

@@ -1,6 +1,6 @@
 # Sign-off configuration of the station partition
 
-include = "signoff/seg_finder.limits.toml"
+include = ["signoff/seg_finder.limits.toml", "signoff/seg_finder.budgets.toml", "signoff/seg_finder.feeds.toml"]
 design = "designs/seg_finder.json"
 
 # Kit memories of the top level, which the top's testbench runs around the partition
@@ -35,31 +35,13 @@ ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
 reason = "the chains are stitched after the first global placement"
 
-# Port budgets of the partition, as in constraints/seg_finder/budgets.csv
+# Port budgets of the partition
+# The function mode's rows are generated from constraints/seg_finder/budgets.csv into
+# signoff/seg_finder.budgets.toml.
 
 [[timing.port]]
 name = ["clk"]
 driver = "sky130_fd_sc_hd__clkbuf_8"
-
-[[timing.port]]
-name = ["hit_*"]
-modes = ["func"]
-input_ns = [0.0, 6.5]
-
-[[timing.port]]
-name = ["rst_n", "pattern_en*", "min_layers*"]
-modes = ["func"]
-input_ns = [0.35, 3.0]
-
-[[timing.port]]
-name = ["scan_en", "scan_in*"]
-modes = ["func"]
-input_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = ["seg_*", "scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 7.0]
 
 [[timing.port]]
 name = ["*"]
@@ -71,3 +53,15 @@ output_ns = [0.0, 20.0]
 name = ["*"]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20.0
+
+# Generated configuration
+# The budget rows and the feed points of the supply pins are committed, and each must equal
+# the one that make writes from its source: the budget table and the top's floorplan.
+
+[[rebuilt]]
+committed = "signoff/seg_finder.budgets.toml"
+built = "build/seg_finder/generated/seg_finder.budgets.toml"
+
+[[rebuilt]]
+committed = "signoff/seg_finder.feeds.toml"
+built = "build/seg_finder/generated/seg_finder.feeds.toml"

@@ -28,3 +28,16 @@ set_input_delay {*}$outside -max 20.0 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0.0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 20.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# Take the earlier hold budgets of the function mode
+# Hold does not follow the period, so an input that the top can drive before the mean clock
+# arrival in function mode can be that early while it shifts too.
+set table [open [file join [file dirname [file normalize [info script]]] budgets.csv]]
+gets $table
+while {[gets $table line] > 0} {
+  lassign [split $line ,] group direction patterns max_ns min_ns
+  if {$direction eq "input" && $min_ns < 0.0} {
+    set_input_delay {*}$outside -min $min_ns [get_ports $patterns]
+  }
+}
+close $table
