@@ -24,19 +24,26 @@ name = "shift"
 sdc = ["constraints/oshakati_tf/shift.sdc"]
 
 # Kit memories
-# The views are the flow's run-time copies of the kit's: 0.15 ns in place of the kit's 0.04 ns
-# transition limit on address and mask pins, which no cell meets at the slow corner, and an
-# antenna gate area on each input pin. The timer takes no transition limit on a pin from the SDC.
+# Sign-off reads the kit's own typical view, the only one there is. The LEFs are the flow's
+# run-time copies with an antenna gate area on each input pin, which the kit's lack.
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-lib = { slow = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lib", typical = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lib", fast = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lib" }
+lib = { typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef = "build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
-lib = { slow = "build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lib", typical = "build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lib", fast = "build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lib" }
+lib = { typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib" }
+
+# The kit's view limits these pins to 0.04 ns, the last point of its tables, which no cell of
+# the kit meets at the slow corner. They are held to the SDC's limit, and the flow holds them
+# to 0.15 ns through its run-time copy of the view.
+[[timing.macro_pin]]
+name = ["u_coord_ram*.u_sram/addr0*", "u_coord_ram*.u_sram/addr1*", "u_coord_ram*.u_sram/wmask0*",
+  "u_pt_ram*.u_sram/addr0*", "u_pt_ram*.u_sram/addr1*", "u_pt_ram*.u_sram/wmask0*"]
+reason = "the SRAM view's 0.04 ns limit on address and mask pins lies at the end of its tables and below what any driving cell gives at the slow corner"
 
 # The hardened partition, one build placed four times
 

@@ -28,11 +28,16 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # SRAM views
-# The SRAMs have a typical view only, so their cells take 10% each way instead of 5%. Their address
-# and mask pins are held to 0.15 ns in the run-time copy of the views, because the timer sets no
-# transition limit on a single pin.
+# The SRAMs have a typical view only, so their cells take 10% each way instead of 5%.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_*]
+
+# Transition limit
+# The kit's SRAM view limits address and mask pins to 0.04 ns, the end of its tables, which no
+# cell meets at the slow corner. Those pins are held to this limit in sign-off instead, and the
+# flow holds them to 0.15 ns through its run-time copy of the view, since the timer takes no
+# limit on a single pin. The value is the cells' own.
+set_max_transition 1.5 [current_design]
 
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
