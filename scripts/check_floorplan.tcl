@@ -20,6 +20,7 @@ set routing(seg_finder) {met1 met4}
 set routing(oshakati_tf) {met1 met5}
 
 # Planned pin sides, first matching pattern wins
+# Scan ports 0 to 29 serve the chains of stations 1 and 2, and 30 to 59 those of stations 3 and 4.
 set pin_sides(seg_finder) {
   hit_* south
   * north
@@ -28,6 +29,9 @@ set pin_sides(oshakati_tf) {
   clk south
   hit_* south
   trk_* north
+  {scan_*\[[0-9]\]} west
+  {scan_*\[[12][0-9]\]} west
+  {scan_*\[[345][0-9]\]} east
   scan_out* east
   ctl_* west
   rst_n west

@@ -34,6 +34,9 @@ export MACRO_SPACING = 60
 export HIT_STRIP = 27.2
 export TRACK_STRIP = 60
 export MACRO_HALO = 10 5
+export PT_ROUTE_STRIP = 20
+export PT_SPARSE_BAND = 80
+export PT_SPARSE_DENSITY = 50
 # Every macro is placed by the floorplan script. With a halo of its own the macro placer would
 # still lay soft blockages over the capture gaps and the hit strip, so it gets none.
 export MACRO_PLACE_HALO = 0 0
@@ -54,7 +57,7 @@ export PLACE_DENSITY = 0.60
 # Pins of the partition chains stand one track apart to fit the channel over the partitions.
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/hit_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place_end.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/sram_drivers.tcl
 export POST_RESIZE_TCL = $(LEVEL_DIR)/scan_enable_tree.tcl
 export SCAN_CHAIN_MAX = 400
@@ -77,9 +80,11 @@ export CLOCK_INSERTION_TARGET = 5.0
 export CLOCK_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s25_2
 
 # Routing
+# The hook routes every net again after the repairs, repairs antennas with a margin in place
+# of the flow's own repair, and stops on any overflow left.
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/padding.tcl
 export SKIP_ANTENNA_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/global_route_end.tcl
 
 # Routed ECO
 # Hold is padded to a small margin here, because these figures already come from the kit's

@@ -100,3 +100,52 @@ foreach a $srams {
     puts [format "Floorplan: soft blockage between %s and %s" [$a getName] [$b getName]]
   }
 }
+
+# Keep a routing strip free of cells under the pT tables
+# The tables' write port pins face south, and the shared read address runs east and west under
+# the row to the tables' read pins. With the pT logic packed up to the halo, global routing
+# overflowed met3 there. The rows are cut, so that neither taps nor repair can fill the strip.
+set strip [expr {round($::env(PT_ROUTE_STRIP) * $dbu)}]
+set row_left [tcl::mathfunc::min {*}[lmap inst $pt_tables {[$inst getBBox] xMin}]]
+set row_right [tcl::mathfunc::max {*}[lmap inst $pt_tables {[$inst getBBox] xMax}]]
+set strip_top [tcl::mathfunc::min {*}[lmap inst $pt_tables {[$inst getBBox] yMin}]]
+set strip_bottom [expr {$strip_top - $strip}]
+set min_width [expr {round(14 * $dbu)}]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $strip_bottom || [$box yMin] >= $strip_top || [$box xMax] <= $row_left || [$box xMin] >= $row_right} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  lassign [$row getOrigin] origin_x origin_y
+  set row_end [$box xMax]
+  odb::dbRow_destroy $row
+  incr cut
+
+  # Keep the parts beside the strip that are long enough for a tap
+  set left_sites [expr {($row_left - $origin_x) / $site_width}]
+  if {$left_sites * $site_width >= $min_width} {
+    odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left_sites $site_width
+  }
+  set east_x [expr {$origin_x + (($row_right - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+  set right_sites [expr {($row_end - $east_x) / $site_width}]
+  if {$right_sites * $site_width >= $min_width} {
+    odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orient HORIZONTAL $right_sites $site_width
+  }
+}
+puts [format "Floorplan: %d rows cut for a routing strip of %.1f um under the pT tables" $cut $::env(PT_ROUTE_STRIP)]
+
+# Thin out the cells in a band under the strip
+# The read data of every table's write port runs along the bottom of the pT row to the control
+# read-back, which the control pins on the west edge pull under the west pT table. A partial
+# blockage leaves routing room between the cells there. It serves global placement alone and is
+# removed after it, since DEF readers take no blockage that is both soft and partial.
+set band [expr {round($::env(PT_SPARSE_BAND) * $dbu)}]
+set sparse [odb::dbBlockage_create $block $row_left [expr {$strip_bottom - $band}] $row_right $strip_bottom]
+$sparse setSoft
+$sparse setMaxDensity $::env(PT_SPARSE_DENSITY)
+puts [format "Floorplan: cells held to %s%% in a band of %.1f um under the strip" $::env(PT_SPARSE_DENSITY) $::env(PT_SPARSE_BAND)]

@@ -67,9 +67,12 @@ for {set slot 0} {$slot < $slots} {incr slot} {
   set_io_pin_constraint -region top:[expr {$left / $dbu}]-[expr {$right / $dbu}] -pin_names $names -group -order
 }
 
-# Put the partition chains on the west and east edges of the channel over the partitions
+# Put each partition's chains on the nearer of the west and east edges of the channel over the
+# partitions
 # Their ports face the partitions' north edges along that channel. Led round the SRAM columns
-# instead, they crowded the channel under the west pT table.
+# instead, they crowded the channel under the west pT table. With every output on the east edge,
+# the chains of the western partitions crossed the whole die in that channel and overflowed it
+# under the east coordinate tables.
 set partition_top 0
 foreach inst $partitions {
   set partition_top [expr {max($partition_top, [[$inst getBBox] yMax])}]
@@ -82,22 +85,30 @@ foreach inst $srams {
     set column_top [expr {max($column_top, [[$inst getBBox] yMax])}]
   }
 }
-set chain_in {}
-set chain_out {}
+set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set chain_west {}
+set chain_east {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[regexp {^scan_(in|out)\[} $name] && [$bterm getNet] ne "NULL"} {
     foreach iterm [[$bterm getNet] getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq "seg_finder"} {
-        lappend chain_[expr {[string match scan_in* $name] ? "in" : "out"}] $name
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] ne "seg_finder"} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {([$box xMin] + [$box xMax]) / 2 < $die_middle} {
+        lappend chain_west $name
+      } else {
+        lappend chain_east $name
       }
     }
   }
 }
 set low [expr {double($partition_top) / $dbu + 2}]
 set high [expr {double($column_bottom) / $dbu - 2}]
-set_io_pin_constraint -region left:$low-$high -pin_names $chain_in
-set_io_pin_constraint -region right:$low-$high -pin_names $chain_out
+set_io_pin_constraint -region left:$low-$high -pin_names $chain_west
+set_io_pin_constraint -region right:$low-$high -pin_names $chain_east
 
 # Put the control port, clocks, resets and the top's own chains on the west edge over the
 # coordinate tables, and the top's chain outputs on the east
@@ -107,7 +118,7 @@ set west {}
 set east {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {$name in $chain_in || $name in $chain_out} {
+  if {$name in $chain_west || $name in $chain_east} {
     continue
   }
   if {[string match ctl_* $name] || $name in {rst_n scan_en scan_mode} || [string match scan_in* $name]} {
@@ -119,4 +130,4 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -region left:$low-$high -pin_names $west
 set_io_pin_constraint -region right:$low-$high -pin_names $east
 puts [format "Pins: %d hits under the partitions, clk at %.2f um" $hits $clk_x]
-puts "Pins: [llength $chain_in] partition chains each side of the channel, [llength $west] west, [llength $east] east, $trk_bits tracks north"
+puts "Pins: [llength $chain_west] partition chain ports west and [llength $chain_east] east of the channel, [llength $west] west, [llength $east] east, $trk_bits tracks north"

@@ -56,10 +56,11 @@ export CTS_BUF_LIST = $(foreach size,2 4 8 16,sky130_fd_sc_hd__clkbuf_$(size) sk
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
-# The hook repairs antennas with a margin in place of the flow's own repair.
+# The hook routes every net again after the repairs, repairs antennas with a margin in place
+# of the flow's own repair, and stops on any overflow left.
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/padding.tcl
 export SKIP_ANTENNA_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/global_route_end.tcl
 
 # Routed ECO
 # Hold is padded to a small margin here, because these figures already come from the

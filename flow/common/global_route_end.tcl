@@ -1,0 +1,47 @@
+# Global route end
+
+# Route every net again once the repairs are in, and repair antennas on that route
+# The flow's repairs add and move cells and route only the changed nets, which left a few gcell
+# edges over capacity where a full route found none. Antenna repeaters then change the routes
+# again, so the route and the repair alternate until a full route has neither overflow nor an
+# antenna violation. Detailed routing must start from such a route.
+# The antenna repair keeps 30% below the kit's ratios, because a detailed route can gather more
+# metal on one layer than its global route foretells, and the macros' pins carry gate area only
+# from their views.
+set block [ord::get_db_block]
+set clean 0
+for {set round 1} {$round <= 6} {incr round} {
+  # Drop the markers of the route before, which a clean route would report again
+  set category [$block findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+
+  # Route every net
+  set report $::env(REPORTS_DIR)/congestion_end_$round.rpt
+  file delete -force $report
+  global_route -congestion_iterations 30 -congestion_report_file $report
+  set edges 0
+  if {[file exists $report]} {
+    set file [open $report]
+    set edges [regexp -all -line {^violation type:} [read $file]]
+    close $file
+  }
+
+  # Check the route after a repair, and repair antennas
+  if {$round > 1} {
+    set antennas [check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log]
+    puts "Global route: round $round, $edges gcell edges over capacity, $antennas nets over an antenna ratio"
+    if {$edges == 0 && $antennas == 0} {
+      set clean 1
+      break
+    }
+  } else {
+    puts "Global route: round $round, $edges gcell edges over capacity"
+  }
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+}
+if {!$clean} {
+  error "Global route: no round ended without overflow and antenna violations, see $report"
+}
