@@ -9,6 +9,42 @@
 # metal on one layer than its global route foretells, and the macros' pins carry gate area only
 # from their views.
 set block [ord::get_db_block]
+
+# Close the horizontal layers over the hardened partitions
+# A partition's north pins lie in a row of gcells that is almost all block, where its obstructions
+# leave one met5 track between the grid's straps. Nets from the pins then ran along that track
+# over the partition, over capacity, where the channel above had room. The gcells over each
+# partition, up to the row boundary above its edge, lose their horizontal capacity, and the
+# vertical layers still reach the pins. SRAMs are left out, since their side pins are on met3.
+proc env_or_empty {name} {
+  expr {[info exists ::env($name)] ? $::env($name) : ""}
+}
+set dbu [$block getDbUnitsPerMicron]
+set rows_y [[$block getGCellGrid] getGridY]
+set layers {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getRoutingLevel] > 0 && [$layer getDirection] eq "HORIZONTAL"} {
+    lappend layers [$layer getName]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [env_or_empty HARDENED_BLOCKS]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set top [$box yMax]
+  foreach y $rows_y {
+    if {$y >= $top} {
+      set top $y
+      break
+    }
+  }
+  set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] $top] { expr {double($value) / $dbu} }]
+  foreach layer $layers {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+  }
+}
+
 set clean 0
 for {set round 1} {$round <= 6} {incr round} {
   # Drop the markers of the route before, which a clean route would report again

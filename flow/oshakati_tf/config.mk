@@ -53,7 +53,7 @@ export MAX_ROUTING_LAYER = met5
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/parasitics.tcl
 
 # Placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.55
 # Pins of the partition chains stand one track apart to fit the channel over the partitions.
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
@@ -84,6 +84,7 @@ export CLOCK_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s25_2
 # of the flow's own repair, and stops on any overflow left.
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/padding.tcl
 export SKIP_ANTENNA_REPAIR = 1
+export HARDENED_BLOCKS = seg_finder
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/global_route_end.tcl
 
 # Routed ECO
