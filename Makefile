@@ -1,7 +1,7 @@
 # Oshakati-TF build
 
 LEVEL ?= seg_finder
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 export NUM_CORES
 
 export PROJECT_DIR := $(CURDIR)
@@ -178,7 +178,7 @@ $(ABSTRACT)/$(DESIGN_NAME)_typ.lib: KIT_LIB = $(KIT_TYP_LIB)
 $(ABSTRACT)/$(DESIGN_NAME)_%.lib: $(RESULTS)/$(ABSTRACT_SOURCE).odb $(PROJECT_DIR)/flow/common/abstract.tcl \
   $(if $(ROUTED_SOURCE),$(ABSTRACT)/$(DESIGN_NAME)_%.spef)
 	mkdir -p $(@D)
-	ODB_FILE=$< KIT_LIB=$(KIT_LIB) CORNER=$* OUT_FILE=$@ LEF_FILE=$(if $(filter slow,$*),$(ABSTRACT)/$(DESIGN_NAME).lef) \
+	ODB_FILE=$< KIT_LIB=$(KIT_LIB) MACRO_LIBS="$(if $(IS_TOP),$(SRAM_LIBS) $(PARTITION_VIEWS)/$(PARTITION)_$*.lib)" CORNER=$* OUT_FILE=$@ LEF_FILE=$(if $(filter slow,$*),$(ABSTRACT)/$(DESIGN_NAME).lef) \
 	  SPEF_FILE=$(if $(ROUTED_SOURCE),$(ABSTRACT)/$(DESIGN_NAME)_$*.spef) \
 	  CLOCK_TREE=$(if $(filter 4_% 5_% 6_%,$(ABSTRACT_SOURCE)),1,0) \
 	  $(PNR) $(PROJECT_DIR)/flow/common/abstract.tcl
@@ -201,6 +201,26 @@ $(ABSTRACT)/$(DESIGN_NAME).v: $(RESULTS)/6_final.v
 $(ABSTRACT)/$(DESIGN_NAME).gds: $(RESULTS)/6_final.gds $(PROJECT_DIR)/flow/common/pin_metal.py
 	mkdir -p $(@D)
 	$(PYTHON_EXE) $(PROJECT_DIR)/flow/common/pin_metal.py $< $@
+
+# Hand-off views
+# Each level's views stand in its abstract folder: LEF, GDS (the top's with the partitions and
+# SRAMs merged), Liberty and SPEF at each corner, the netlist, and plain SDC for each mode as the
+# timer reads it behind the built tree, with the budgets as numbers and no file sourced.
+VIEW_MODES = $(basename $(notdir $(wildcard $(PROJECT_DIR)/constraints/$(LEVEL)/*.sdc)))
+VIEW_SDC = $(VIEW_MODES:%=$(ABSTRACT)/$(DESIGN_NAME)_%.sdc)
+.PHONY: views level-views
+views:
+	$(MAKE) LEVEL=seg_finder level-views
+	$(MAKE) LEVEL=oshakati_tf level-views
+
+level-views: abstract $(VIEW_SDC)
+
+$(ABSTRACT)/$(DESIGN_NAME)_%.sdc: $(RESULTS)/6_final.odb $(ABSTRACT)/$(DESIGN_NAME)_slow.spef \
+  $(PROJECT_DIR)/flow/common/write_sdc.tcl $(wildcard $(PROJECT_DIR)/constraints/$(LEVEL)/*)
+	mkdir -p $(@D)
+	ODB_FILE=$< SPEF_FILE=$(ABSTRACT)/$(DESIGN_NAME)_slow.spef LIB_FILES="$(SLOW_LIB_FILES)" \
+	  SDC_FILE=$(PROJECT_DIR)/constraints/$(LEVEL)/$*.sdc MODE=$* OUT_FILE=$@ \
+	  $(PNR) $(PROJECT_DIR)/flow/common/write_sdc.tcl
 
 # Routed timing, one session a mode and corner
 TIMING = $(LEVEL_BUILD)/timing
@@ -299,6 +319,7 @@ timed = start=$$(date +%s); $(1); status=$$?; echo "CI $(2): $$(($$(date +%s) - 
 ci-seg_finder:
 	@$(call timed,$(MAKE) LEVEL=seg_finder place,placement)
 	@$(call timed,$(MAKE) LEVEL=seg_finder equivalence,equivalence)
+	@$(call timed,$(MAKE) LEVEL=seg_finder equivalence EQUIV_STAGE=1_synth EQUIV_CONTROL_RULE=on EQUIV_NAME=equivalence_synth,equivalence of the synthesized netlist with the control rule)
 	@$(call timed,$(MAKE) LEVEL=seg_finder early,early sign-off)
 
 # Floorplan and scan check of the placed level
@@ -316,6 +337,7 @@ floorplan-check-test:
 # equivalence, the early sign-off of each placed level and the floorplan checks.
 .PHONY: ci ci-function ci-top
 ci: ci-function ci-seg_finder ci-top
+	@$(call timed,$(MAKE) generated && signoff run signoff/seg_finder.toml --only rebuilt --out build/ci/seg_finder_rebuilt,generated sign-off configuration)
 	@$(call timed,$(MAKE) LEVEL=seg_finder floorplan-check,partition floorplan check)
 	@$(call timed,$(MAKE) LEVEL=oshakati_tf floorplan-check,top floorplan check)
 	@$(call timed,$(MAKE) floorplan-check-test,floorplan check on planted faults)
@@ -329,14 +351,24 @@ ci-top:
 	@$(call timed,$(MAKE) LEVEL=oshakati_tf early,top early sign-off)
 
 # Whole sign-off of every level
-# Builds both levels to GDS, the partition first since the top reads its views, then runs
-# the sign-off command on each level and the own checks on the routed layouts.
+# Builds both levels to GDS, the partition first since the top reads its views, and the
+# generated sign-off configuration. It then runs the sign-off command on each level, the own
+# checks on the routed layouts and the hand-off views, goes on past a failed check so that
+# every result is seen, and fails at the end if any did. SIGNOFF_FLAGS=--release runs the
+# release bars.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 6
 .PHONY: signoff
 signoff:
 	$(MAKE) LEVEL=seg_finder final
 	$(MAKE) LEVEL=seg_finder abstract
 	$(MAKE) LEVEL=oshakati_tf final
-	signoff run signoff/seg_finder.toml
-	signoff run signoff/oshakati_tf.toml
-	$(MAKE) LEVEL=seg_finder checks
-	$(MAKE) LEVEL=oshakati_tf checks
+	$(MAKE) generated
+	@failed=""; \
+	signoff run signoff/seg_finder.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed seg_finder-signoff"; \
+	signoff run signoff/oshakati_tf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed oshakati_tf-signoff"; \
+	$(MAKE) LEVEL=seg_finder checks || failed="$$failed seg_finder-checks"; \
+	$(MAKE) LEVEL=oshakati_tf checks || failed="$$failed oshakati_tf-checks"; \
+	$(MAKE) views || failed="$$failed views"; \
+	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
+	echo "MAKE SIGNOFF PASS: both levels signed off, own checks passed, views built"

@@ -1,6 +1,9 @@
-# Partition abstract for one corner
+# Level abstract for one corner
 
-read_liberty $::env(KIT_LIB)
+# Read the cells and the macros of this corner
+foreach lib [concat $::env(KIT_LIB) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
 read_db $::env(ODB_FILE)
 
 # Take the extracted wires of a routed layout, else estimates
