@@ -1,30 +1,30 @@
-run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
-top_place_1,oshakati_tf,3_place,0.00,0.00,-,9334,-,289246,2fe4d15
-top_place_2,oshakati_tf,3_place,0.00,0.00,-,83,-,288827,2fe4d15
-top_place_3,oshakati_tf,3_place,0.00,0.00,-,5,-,302722,2fe4d15
-top_place_4,oshakati_tf,3_place,0.00,0.00,-,32,-,302722,2fe4d15
-top_place_5,oshakati_tf,3_place,0.00,0.00,-,44,-,308790,2fe4d15
+run,level,stage,setup_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
+top_place_1,oshakati_tf,3_place,+0.92,0.00,-,9334,-,289246,2fe4d15
+top_place_2,oshakati_tf,3_place,+0.90,0.00,-,83,-,288827,2fe4d15
+top_place_3,oshakati_tf,3_place,+0.61,0.00,-,5,-,302722,2fe4d15
+top_place_4,oshakati_tf,3_place,+0.94,0.00,-,32,-,302722,2fe4d15
+top_place_5,oshakati_tf,3_place,+0.93,0.00,-,44,-,308790,2fe4d15
 top_place_6,oshakati_tf,3_place,-3.52,-13.18,-,-,-,-,7b9edcd
-top_place_7,oshakati_tf,3_place,0.00,0.00,-,38,-,311182,7b9edcd
-top_place_8,oshakati_tf,3_place,0.00,0.00,-,42,-,310514,7b9edcd
-seg_place_1,seg_finder,3_place,0.00,0.00,-,-,-,253636,2fe4d15
-seg_place_2,seg_finder,3_place,0.00,0.00,-,-,-,253667,2fe4d15
-seg_place_3,seg_finder,3_place,0.00,0.00,-,-,-,254762,7b9edcd
-seg_place_4,seg_finder,3_place,0.00,0.00,-,-,-,253185,7b9edcd
-top_place_9,oshakati_tf,3_place,0.00,0.00,-,5,-,310051,3501b95
-seg_cts_1,seg_finder,4_cts,0.00,0.00,0.10,-,-,262782,3501b95
-seg_route_1,seg_finder,6_final,0.00,0.00,-0.029,0,0,264177,b16575c
-seg_eco_1,seg_finder,5_4_eco,0.00,0.00,0.020,-,0,-,9dd3424
-seg_route_2,seg_finder,6_final,0.00,0.00,0.072,0,0,264227,9dd3424
-top_place_10,oshakati_tf,3_place,-0.05,-0.05,0.109,-,-,318602,9dd3424
-top_cts_1,oshakati_tf,4_cts,0.00,0.00,0.100,-,-,331472,9dd3424
+top_place_7,oshakati_tf,3_place,+0.24,0.00,-,38,-,311182,7b9edcd
+top_place_8,oshakati_tf,3_place,+0.60,0.00,-,42,-,310514,7b9edcd
+seg_place_1,seg_finder,3_place,+3.11,0.00,-,-,-,253636,2fe4d15
+seg_place_2,seg_finder,3_place,+3.26,0.00,-,-,-,253667,2fe4d15
+seg_place_3,seg_finder,3_place,+3.51,0.00,-,-,-,254762,7b9edcd
+seg_place_4,seg_finder,3_place,+3.02,0.00,-,-,-,253185,7b9edcd
+top_place_9,oshakati_tf,3_place,+0.98,0.00,-,5,-,310051,3501b95
+seg_cts_1,seg_finder,4_cts,+1.90,0.00,+0.10,-,-,262782,3501b95
+seg_route_1,seg_finder,6_final,+2.403,0.00,-0.029,0,0,264177,b16575c
+seg_eco_1,seg_finder,5_4_eco,+2.421,0.00,+0.020,-,0,-,9dd3424
+seg_route_2,seg_finder,6_final,+2.399,0.00,+0.072,0,0,264227,9dd3424
+top_place_10,oshakati_tf,3_place,-0.053,-0.05,+0.109,-,-,318602,9dd3424
+top_cts_1,oshakati_tf,4_cts,+1.01,0.00,+0.100,-,-,331472,9dd3424
 top_route_1,oshakati_tf,5_route,-,-,-,11,1,-,9dd3424
-top_route_2,oshakati_tf,5_route,0.00,0.00,0.100,13,10,-,9dd3424
+top_route_2,oshakati_tf,5_route,+1.035,0.00,+0.100,13,10,-,9dd3424
 top_route_3,oshakati_tf,6_final,-13.81,-13.81,-0.316,12,0,346245,9dd3424
-top_route_4,oshakati_tf,6_final,0.00,0.00,0.075,11,0,333963,f905b28
-top_route_5,oshakati_tf,6_final,0.00,0.00,0.090,14,0,340803,f905b28
-top_eco_1,oshakati_tf,5_4_eco,0.00,0.00,0.031,-,0,-,f905b28
-seg_signoff_1,seg_finder,signoff,0.00,0.00,0.072,0,0,255917,46dbf18
-flat_timing_1,both,flat,0.00,0.00,0.088,-,-,-,7acc357
-top_signoff_2,oshakati_tf,signoff,0.00,0.00,0.090,0,0,340803,7acc357
-seg_signoff_2,seg_finder,signoff,0.00,0.00,0.072,0,0,255917,57ba7c3
+top_route_4,oshakati_tf,6_final,+1.313,0.00,+0.075,11,0,333963,f905b28
+top_route_5,oshakati_tf,6_final,+0.967,0.00,+0.090,14,0,340803,f905b28
+top_eco_1,oshakati_tf,5_4_eco,+0.848,0.00,+0.031,-,0,-,f905b28
+seg_signoff_1,seg_finder,signoff,+2.399,0.00,+0.072,0,0,255917,46dbf18
+flat_timing_1,both,flat,+0.882,0.00,+0.088,-,-,-,7acc357
+top_signoff_2,oshakati_tf,signoff,+0.967,0.00,+0.090,0,0,340803,7acc357
+seg_signoff_2,seg_finder,signoff,+2.399,0.00,+0.072,0,0,255917,57ba7c3
