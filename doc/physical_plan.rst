@@ -7,6 +7,11 @@ Oshakati-TF is built in sky130hd from two levels. The station partition
 ``oshakati_tf``, which holds the zone logic, the control port and seven SRAMs.
 The function is in the specification (:doc:`specification`).
 
+At three bend patterns the partition synthesizes to about 22,500 cells and the
+top's own logic to about 32,000, against the 18,000 and 17,000 first planned.
+Nothing is cut or added to reach a size, and the outline below is fixed from
+these netlists.
+
 Floorplan
 ---------
 
@@ -38,9 +43,18 @@ south                    1,540 hit pins under their partitions; ``clk``
                          in the channel between ``u_seg2`` and ``u_seg3``
 north                    ``trk_data``, ``trk_valid``, ``trk_first``
 west                     control port, ``ctl_clk``, resets, ``scan_en``,
-                         ``scan_mode``, ``scan_in`` (72)
-east                     ``scan_out`` (72)
+                         ``scan_mode`` and the top's 12 ``scan_in`` over
+                         the coordinate column; chain ports 0 to 29 of
+                         ``u_seg1`` and ``u_seg2`` in the channel over the
+                         partitions
+east                     the top's 12 ``scan_out`` over the coordinate
+                         column; chain ports 30 to 59 of ``u_seg3`` and
+                         ``u_seg4`` in the channel over the partitions
 ======================== =============================================
+
+Each partition's chain ports lie on the nearer side edge, because with every
+output on the east edge the western partitions' chains crossed the whole die in
+the channel over the partitions and overflowed global routing there.
 
 The coordinate tables stand in two columns over the outer partitions. Port 1
 read data leaves a table's top edge and its address pins lie on three edges,
@@ -48,6 +62,17 @@ so the two tables of a column face each other (the lower one R0, the upper one
 MX, mirrored in the east column) with their capture banks in the gap. The pT
 tables stand R0 along the north edge, so their read data meets the track
 registers beside the ``trk_`` pins.
+
+Below the pT row a strip of 20 um has no cell rows, and global placement holds
+the 80 um below it to 50% density. The write ports of the pT tables face south,
+their shared read address runs east and west under the row, and the control
+read-back gathers the write-port data of all seven tables under the west pT
+table. Packed up to the halo, that area overflowed global routing on met3.
+Global routing also takes the horizontal layers out of the gcells over the
+partitions, because the row of gcells that holds a partition's north pins is
+almost all partition and its one free met5 track drew nets along the edge.
+Global routing ends with no gcell edge over capacity at both levels before
+detailed routing starts, or the flow stops.
 
 Pipeline
 --------
@@ -134,8 +159,50 @@ closed well below the target would meet the limits and still fail hold at the
 serializers, which is why the target has a lower bound as well. The outer
 partitions sit about 500 um further from the root than the inner ones, and one
 partition constraint set must close in all four places, so the top balances
-the taps and the partition's budgets leave 0.35 ns of hold room at its inputs
-from the top.
+the taps to each partition clock pin.
+
+Port budgets
+------------
+
+The partition's ports are budgeted against its own mean clock arrival, in
+``constraints/seg_finder/budgets.csv``, which is the one source of the budgets.
+The first budgets came from the top's first placement. They were then derived
+once from flat timing of both routed levels (run ``flat_timing_1``):
+
+- an input's ``-max`` is the latest arrival at the partition's edge over the
+  four instances at the slow corner, counted from that instance's mean clock
+  arrival, plus 0.3 ns
+- an output's ``-max`` is the time that the top uses after the edge, the period
+  less the uncertainty less the required time at the edge, plus 0.3 ns
+- an input's ``-min`` is the earliest arrival at the edge at the fast corner less
+  the hold uncertainty of 0.05 ns, and an output's is the top's hold requirement
+  at the edge less 0.05 ns
+
+Each budget is rounded outward to 0.05 ns. The 0.3 ns covers the change of the
+top's layout when it is rebuilt on the new partition views, since the top
+repairs its paths to the partition's timing arcs and not to the budgets.
+
+========== ========= =================== ========== ===============
+group      direction seen in flat_timing_1 instance budget max / min
+========== ========= =================== ========== ===============
+hits       input     5.750 / -0.012 ns   u_seg3,    6.05 / -0.1 ns
+                                         u_seg2
+segments   output    6.604 / 0.168 ns    u_seg4,    6.95 / 0.1 ns
+                                         u_seg3
+control    input     2.037 / 0.034 ns    u_seg4,    2.35 / -0.05 ns
+                                         u_seg1
+scan       input     no function path /  u_seg1     2.35 / -0.05 ns
+                     0.047 ns in shift
+chains     output    no function path /  u_seg4     6.95 / 0.05 ns
+                     0.133 ns in shift
+========== ========= =================== ========== ===============
+
+The outer instance ``u_seg4`` limits the segment and control budgets: its
+segments reach the zone logic over the longest wire, and its control inputs
+come from the centre over the same distance. The scan ports pass straight
+through the top and take the control budget, and the chains take the
+segments'. The partition's sign-off rows and its hand-off SDC are written from
+the same table.
 
 Power
 -----
@@ -146,3 +213,14 @@ partitions' met4 and the SRAMs' met4 rings, and it is fed where its met5
 straps meet the west and east edges. The static IR-drop limit of 3% per rail
 is shared as 2% for the top grid and 1% for the partition, because the drops
 of the two levels add. Each SRAM is taken at 6 mW (one read a cycle).
+
+The partition's share is measured with the partition fed only where the top's
+met5 straps cross its met4 pins, as it is assembled. The drops of both levels
+add as follows (runs ``seg_signoff_3`` and ``top_signoff_3``).
+
+====== =========== ======== ======== ===========
+rail   partition   top      sum      limit
+====== =========== ======== ======== ===========
+VDD    0.0094%     0.74%    0.75%    3%
+VSS    0.0094%     0.31%    0.32%    3%
+====== =========== ======== ======== ===========

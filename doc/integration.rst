@@ -1,0 +1,172 @@
+Integration notes
+=================
+
+This note is for you if you place Oshakati-TF in the chip. The block is one
+hard macro, ``oshakati_tf``, built in sky130hd with signals on met1 to met5.
+It holds four copies of the station partition ``seg_finder`` and seven SRAMs.
+The behaviour at the ports is in the interface description
+(:doc:`interface`), and the floorplan and clock plan in the physical plan
+(:doc:`physical_plan`). Figures below come from the whole sign-off runs and
+the flat checks named in ``runs/``, and the README names the commit.
+
+Views
+-----
+
+``make views`` builds the hand-off views of both levels from a clean
+checkout, each into ``build/LEVEL/abstract/``.
+
+=============================== ============================================
+file                            content
+=============================== ============================================
+``LEVEL.gds``                   layout, the top's with the four partitions
+                                and the seven SRAMs merged; pins on
+                                datatypes 16 and 20
+``LEVEL.lef``                   abstract with pins and obstructions
+``LEVEL_slow.lib``, ``_typ``,   timing models at ss_100C_1v60,
+``_fast``                       tt_025C_1v80 and ff_n40C_1v95, each written
+                                in a session of its own corner
+``LEVEL.v``                     routed netlist
+``LEVEL_slow.spef``, ``_typ``,  parasitics extracted with the kit's max, nominal
+``_fast``                       and min rules
+``LEVEL_func.sdc``,             constraints of each mode as plain SDC with
+``LEVEL_shift.sdc``             numbers, written by the timer behind the built
+                                tree; they source no file
+=============================== ============================================
+
+The Liberty views carry no driving cell on the clock port, so their arcs start
+at the clock pin. The partition's views are the ones that the top was built
+and signed off with.
+
+Outline and pins
+----------------
+
+The block is 2,092.08 x 2,551.36 um. Pins sit on the die edge.
+
+======== ===================================================================
+edge     pins
+======== ===================================================================
+south    ``hit_s1_*`` to ``hit_s4_*`` (1,540 pins, each under the
+         partition pin that it feeds, on that pin's layer); ``clk`` on
+         met2 at x = 1,046.04 um
+north    ``trk_data``, ``trk_valid`` and ``trk_first``, each track slot over
+         its pT table
+west     ``ctl_*``, ``ctl_clk``, ``ctl_rst_n``, ``rst_n``, ``scan_en``,
+         ``scan_mode`` and ``scan_in[60:71]`` above y = 1,977 um;
+         ``scan_in[0:29]`` and ``scan_out[0:29]`` between y = 1,044 and
+         1,105 um
+east     ``scan_out[60:71]`` above y = 1,977 um; ``scan_in[30:59]`` and
+         ``scan_out[30:59]`` between y = 1,044 and 1,105 um
+======== ===================================================================
+
+The exact positions are in the LEF.
+
+Clock
+-----
+
+``clk`` enters on the south edge. Insertion from the ``clk`` pin to every
+flip-flop and SRAM clock pin, the partitions' included, was measured on the
+routed layouts of both levels, flat, with the constraints' driver on the pin.
+The window is the one agreed with the chip's clock spine, which feeds the
+serializer blocks beside this one to the same insertion.
+
+=================================== ============ ============ ============
+figure                              ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+=================================== ============ ============ ============
+target, mean arrival                5.0 ns
+window                              4.6 to 5.4 ns
+insertion, late, all clock pins     4.854 to     2.654 to     1.770 to
+                                    5.278 ns     2.863 ns     1.906 ns
+arrival midway early and late       4.623 to     2.528 to     1.686 to
+                                    5.027 ns     2.726 ns     1.815 ns
+skew across the block               0.404 ns     0.199 ns     0.129 ns
+=================================== ============ ============ ============
+
+The specification caps insertion at 6.0 ns and skew at 0.7 ns. Skew is read
+between arrivals midway between early and late, so that the 5% derate does not
+count as skew. The port budgets below count from the mean clock arrival at the
+registers, which sign-off reads as 5.01 ns at ss for the top (run
+``top_signoff_3``).
+
+``ctl_clk`` is asynchronous to ``clk`` and feeds only the control port's
+``ctl_clk`` side. ``clk`` and ``ctl_clk`` are both 50 ns in shift mode.
+
+Port budgets
+------------
+
+=================== ============ ======== ======== =================================
+ports               direction    max      min      counted from
+=================== ============ ======== ======== =================================
+``hit_s*``          input        5.0 ns   0.0 ns   mean ``clk`` arrival
+``trk_*``           output       6.2 ns   0.0 ns   mean ``clk`` arrival
+``ctl_*``           input and    22.0 ns  0.0 ns   mean ``ctl_clk`` arrival
+                    output
+``rst_n``           input        one ``clk`` period, no hold check
+``ctl_rst_n``       input        one ``ctl_clk`` period, no hold check
+``scan_*``          both, shift  20.0 ns  0.0 ns   mean arrival of the chain's clock
+=================== ============ ======== ======== =================================
+
+Inputs are driven by ``sky130_fd_sc_hd__buf_4`` and outputs load 20 fF in the
+constraints. The partition's own budgets, derived from flat timing, are in the
+physical plan.
+
+Power
+-----
+
+The supplies are ``VDD`` and ``VSS``. Their pins are the top's met5 straps
+(5 um wide, 60 um pitch for each net), where they meet the west and east
+edges: 168 pin shapes for each net. Feed the block there. Inside, the met5
+straps join the partitions' met4 straps and the SRAMs' met4 rings.
+
+The static drop limit of 3% per rail is shared between the levels: 1% for the
+partition, 2% for the top. The partition's drop was measured with it fed only
+where the top's met5 straps cross its met4 pins (153 ``VDD`` and 144 ``VSS``
+points, alike in all four places).
+
+========== ============================= =========================== ==========
+rail       partition (``seg_signoff_3``) top (``top_signoff_3``)      sum
+========== ============================= =========================== ==========
+VDD        0.0094%                       0.74%                       0.75%
+VSS        0.0094%                       0.31%                       0.32%
+========== ============================= =========================== ==========
+
+Each SRAM is taken at 6 mW, one read a cycle.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ctl_rst_n`` the control port's
+``ctl_clk`` side. Both are asynchronous and active low, and only their release
+is synchronized. Hold ``rst_n`` low for at least 8 ``clk`` cycles and 3
+``ctl_clk`` cycles, and ``ctl_rst_n`` for at least 4 ``ctl_clk`` cycles and 16
+``clk`` cycles. The control port takes no request while either side is in
+reset. The tracks read 0 from the third ``clk`` edge after ``rst_n`` falls,
+and the first station marker is taken at the fourth edge after it rises. The
+interface description gives what an access does around each reset.
+
+Scan
+----
+
+``scan_mode`` at 1 selects test mode, and ``scan_en`` at 1 shifts. The block
+has 72 chains of at most 400 flip-flops: 15 in each partition (ports 0 to 59,
+station 1 first), 11 on the top's ``clk`` (ports 60 to 70) and one on
+``ctl_clk`` (port 71). No chain crosses a partition edge or a clock. The
+constraints time shift mode at 50 ns on both clocks.
+
+SRAM figures
+------------
+
+The kit's SRAMs have a typical view only. Every figure of a path through an
+SRAM, and the SRAMs' share of power and drop, is an estimate. Their cells take
+a derate of 10% each way in place of 5%. The address and mask pins are held to
+0.15 ns of transition by the flow, where the kit's view states 0.04 ns, the
+end of its tables, and sign-off holds them to the constraints' limit of 1.5 ns.
+
+What was run
+------------
+
+Both levels were built to GDS from a clean checkout with ``make signoff``,
+which ran the sign-off command on each level, the own checks (scan shift
+through every chain, four-state reset, clock insertion and skew at three
+corners, flat timing across both levels in both modes) and built these views.
+The views themselves were not read back by another team's tools. No silicon
+exists, and no metal density fill is drawn at either level.
