@@ -28,3 +28,12 @@ seg_signoff_1,seg_finder,signoff,+2.399,0.00,+0.072,0,0,255917,46dbf18
 flat_timing_1,both,flat,+0.882,0.00,+0.088,-,-,-,7acc357
 top_signoff_2,oshakati_tf,signoff,+0.967,0.00,+0.090,0,0,340803,7acc357
 seg_signoff_2,seg_finder,signoff,+2.399,0.00,+0.072,0,0,255917,57ba7c3
+seg_route_3,seg_finder,6_final,+2.389,0.00,+0.081,0,0,258575,a2678f3
+top_route_6,oshakati_tf,5_1_grt,-,-,-,33,-,-,f10be35
+top_route_7,oshakati_tf,5_1_grt,-,-,-,21,-,-,f10be35
+top_route_8,oshakati_tf,6_final,+1.422,0.00,+0.095,0,0,336102,a2678f3
+seg_signoff_3,seg_finder,signoff,+2.389,0.00,+0.084,0,0,258575,a2678f3
+top_signoff_3,oshakati_tf,signoff,+1.447,0.00,+0.052,0,0,336102,a2678f3
+flat_timing_2,both,flat,+1.422,0.00,+0.095,-,-,-,a2678f3
+release_1,seg_finder,signoff,+2.389,0.00,+0.084,0,0,258575,954cfed
+release_1,oshakati_tf,signoff,+1.447,0.00,+0.052,0,0,336102,954cfed
