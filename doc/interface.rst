@@ -143,10 +143,25 @@ Station markers
 The top follows the reference station's ``seg_first``. A station whose marker
 is one cycle late contributes the segments of its previous crossing, and one
 whose marker is one cycle early those of the same crossing. Its bit in STATUS
-is set in either case. When the reference station sends no marker, no
-crossing is captured and no tracks are sent. Select another reference station
-in CONTROL to recover, and set a station's mask bit to leave out a station
-that is missing or misaligned.
+is set in either case. Set a station's mask bit in CONTROL to leave out a
+station that is missing or misaligned. The mask removes the station's
+segments but not its marker, so a masked station still sets its STATUS bit.
+
+When the reference station's markers stop, the top captures no further
+crossing. The crossings already captured are sent, and after them
+``trk_first`` stays 0 while ``trk_data`` and ``trk_valid`` keep the last
+tracks loaded. The stop does not set the reference station's own STATUS bit,
+but every station whose markers go on sets its bit. A station whose markers
+stop keeps sending the segments of its last crossing, with their new flags.
+
+To recover, write CONTROL once with a live reference station and the mask bit
+of the dead station set. Capture then resumes with the next marker of the new
+reference, as for any setting (see Configuration write during a crossing under
+Requests that meet). Without the mask bit, the last segments of the dead
+station join the tracks of every crossing and can mark them as new again. A
+reset of the ``clk`` domain also ends the wait when the dead reference is not
+station 1, because it returns the reference to station 1 and clears the
+segments. When station 1 is the dead one, write CONTROL after the reset.
 
 Requests that meet
 ------------------
@@ -161,12 +176,34 @@ Control write against a trigger read of one table word
     A write waits at most two cycles for a coordinate table and one for a pT
     table. A write to a different word is never held.
 
+    Counted from the reference station's edge 0, a coordinate table is read
+    for segment 0 of a crossing at edge 10 and for segment 1 at edge 11. The
+    next crossing's segment 0 is read at its own edge 10, which is edge 12 of
+    the crossing before at the earliest. The reads of a table therefore come
+    in crossing order, and no crossing sees an older word than the crossing
+    before it. When segment 1 of crossing n and segment 0 of crossing n+1
+    read the same word at edges 11 and 12, a write that meets them is held
+    past both, so both return the old word or both the new one.
+
 Configuration write during a crossing
-    Each pipeline copies a setting once per crossing, so every crossing uses
-    the old or the new value throughout, in both halves of the key range and
-    in all four zones. A setting is in use for every crossing that starts 8
-    ``clk`` cycles or more after the ``ctl_clk`` edge at which ``ctl_ack``
-    rises.
+    Each partition copies PATTERN_EN and MIN_LAYERS at its own edge 0, when
+    it takes a marker, and the top copies STRAIGHT_EN and CONTROL at edge 9
+    of the reference station. Every station therefore finds the segments of
+    a crossing under the old or the new value throughout, in both halves of
+    its key range, and all four zones use one value of STRAIGHT_EN, the
+    reference station and the station mask. A setting is in use for every
+    crossing that starts 8 ``clk`` cycles or more after the ``ctl_clk`` edge
+    at which ``ctl_ack`` rises.
+
+    When the markers are offset, the segments that the top captures for one
+    crossing were found at edges 0 up to one cycle apart, because a station
+    one cycle early or late contributes segments found one cycle before the
+    reference station's edge 0. A PATTERN_EN or MIN_LAYERS write that comes
+    into use between these edges gives that capture segments found under the
+    old value on some stations and under the new value on the others. If
+    every capture must use one value, write these two settings only while
+    the markers are aligned. STRAIGHT_EN and CONTROL reach a capture whole,
+    whatever the offset.
 
 Control access while a domain is in reset
     The block accepts no request while ``ctl_rst_n`` or ``rst_n`` holds its
@@ -182,8 +219,25 @@ Both reset inputs are asynchronous and active low.
 ``clk`` domain is reset synchronously, so SRAM inputs change only at clock
 edges and a reset never corrupts a table word. The reset clears the hit
 history, the stretched image, the previous counts, every valid bit and the
-registers, but not the tables. Tracks are 0 and ``trk_first`` is 0 during the
-reset. Hits are ignored until the first marker after it ends.
+registers, but not the tables.
+
+The ports see the reset at these rising edges of ``clk``:
+
+========================================== ==============================
+event                                      rising edge of ``clk``
+========================================== ==============================
+track outputs read 0                       third after ``rst_n`` falls
+first ``hit_sN_first`` taken as a marker   fourth after ``rst_n`` rises
+========================================== ==============================
+
+The track outputs (``trk_data``, ``trk_valid`` and ``trk_first``) then stay 0
+until the first tracks are loaded after the reset. Up to the second edge after
+the fall they behave as without a reset, and tracks loaded at those edges are
+sent with ``trk_first``. A marker sampled before the fourth edge after the
+rise is ignored with its hit image, so edge 0 of the first crossing after a
+reset is that edge at the earliest. The counts hold when ``rst_n`` changes
+well away from a rising edge of ``clk``. A change within the synchronizer's
+setup or hold window can take effect one edge later.
 
 ``ctl_rst_n`` clears the ``ctl_clk`` side of the control port at once and is
 released through two flip-flops. The address and data holding registers have

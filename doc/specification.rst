@@ -327,10 +327,13 @@ Configuration changes
 The pattern enables, the minimum layer count, the straightness enables, the
 reference station and the station mask are written through the control port
 into registers, and each pipeline copies them once per crossing as stated
-above. Every crossing therefore uses either the old or the new value of a
-setting throughout, never a mixture. A setting whose write is acknowledged at
-a ``ctl_clk`` edge is in use for every crossing that starts 8 ``clk`` cycles
-or more after that edge.
+above. Every station therefore finds the segments of a crossing under either
+the old or the new value of a setting throughout, never a mixture, and the
+four zones use one value. A setting whose write is acknowledged at a
+``ctl_clk`` edge is in use for every crossing that starts 8 ``clk`` cycles or
+more after that edge. When the station markers are offset, one capture can
+combine stations that found their segments under different values, as the
+interface document describes under Configuration write during a crossing.
 
 Reset
 -----
