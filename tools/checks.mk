@@ -194,3 +194,35 @@ flat-timing-test: $(FAULTS)/clock_delay.v check-parasitics $(if $(IS_TOP),$(SRAM
 	  > $(FAULTS)/flat_timing.log 2>&1; status=$$?; \
 	  grep -E '^(Mode .*worst|FLAT)' $(FAULTS)/flat_timing.log; \
 	  $(call caught,$(FAULTS)/flat_timing.log,FLAT TIMING,$$status,a flop clocked late)
+
+# Table port collision check on the RTL
+# The bench's collide run with a bound assertion on every table wrapper, in the simulator,
+# since sign-off's bench rejects a bench that reaches inside the design. The planted fault
+# is a copy of the control registers without the write hold.
+TABLE_CHECK_RTL = $(PROJECT_DIR)/rtl/pkg/tf_pkg.sv $(sort $(wildcard $(PROJECT_DIR)/rtl/lib/*.sv)) \
+  $(sort $(wildcard $(PROJECT_DIR)/rtl/seg_finder/*.sv)) $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+TABLE_CHECK_BENCH = $(PROJECT_DIR)/model/tf_model.sv $(PROJECT_DIR)/tb/tf_bench_pkg.sv \
+  $(PROJECT_DIR)/tb/tb_oshakati_tf.sv $(PROJECT_DIR)/tb/table_port_check.sv
+TABLE_CHECK_MODELS = $(KIT_CELLS)/verilog/primitives.v -v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v \
+  $(SRAM_MACROS:%=-v $(SRAM_KIT)/verilog/%.v)
+TABLE_CHECK_DIR = $(PROJECT_DIR)/build/table_port_check
+# $(1) RTL files, $(2) log
+table_check = $(SIM_EXE) sim --threads 4 --build-threads 4 --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+  $(TABLE_CHECK_MODELS) $(1) $(TABLE_CHECK_BENCH) --top tb_oshakati_tf +test=collide > $(2) 2>&1
+.PHONY: table-port-check table-port-check-test
+table-port-check:
+	@mkdir -p $(TABLE_CHECK_DIR)
+	@$(call table_check,$(TABLE_CHECK_RTL),$(TABLE_CHECK_DIR)/collide.log); status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(TABLE_CHECK_DIR)/collide.log && \
+	    ! grep -q 'at the edge at which port 1 reads it' $(TABLE_CHECK_DIR)/collide.log; then \
+	    echo "TABLE PORT CHECK PASS: no table word written at the edge of its trigger read"; \
+	  else grep -m3 'port 1 reads it\|Error\|error' $(TABLE_CHECK_DIR)/collide.log; echo "TABLE PORT CHECK FAIL"; exit 1; fi
+
+table-port-check-test:
+	@mkdir -p $(TABLE_CHECK_DIR)/fault
+	@sed 's/^\( *assign write_now = running && request_write\) && !table_held;/\1;/' $(PROJECT_DIR)/rtl/top/ctl_regs.sv > $(TABLE_CHECK_DIR)/fault/ctl_regs.sv
+	@! cmp -s $(PROJECT_DIR)/rtl/top/ctl_regs.sv $(TABLE_CHECK_DIR)/fault/ctl_regs.sv || { echo "FAIL: the fault was not planted"; exit 1; }
+	@$(call table_check,$(filter-out %/ctl_regs.sv,$(TABLE_CHECK_RTL)) $(TABLE_CHECK_DIR)/fault/ctl_regs.sv,$(TABLE_CHECK_DIR)/fault/collide.log); \
+	  if grep -q 'at the edge at which port 1 reads it' $(TABLE_CHECK_DIR)/fault/collide.log; then \
+	    echo "PASS: the table port check failed on control registers without the write hold"; \
+	  else echo "FAIL: the table port check missed control registers without the write hold"; exit 1; fi
