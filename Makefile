@@ -341,6 +341,8 @@ ci: ci-function ci-seg_finder ci-top
 	@$(call timed,$(MAKE) LEVEL=seg_finder floorplan-check,partition floorplan check)
 	@$(call timed,$(MAKE) LEVEL=oshakati_tf floorplan-check,top floorplan check)
 	@$(call timed,$(MAKE) floorplan-check-test,floorplan check on planted faults)
+	@$(call timed,$(MAKE) table-port-check,table port check)
+	@$(call timed,$(MAKE) table-port-check-test,table port check on a planted fault)
 
 ci-function:
 	@$(call timed,signoff run signoff/oshakati_tf.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out build/ci/oshakati_tf,top function)
