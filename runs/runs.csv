@@ -37,3 +37,4 @@ top_signoff_3,oshakati_tf,signoff,+1.447,0.00,+0.052,0,0,336102,a2678f3
 flat_timing_2,both,flat,+1.422,0.00,+0.095,-,-,-,a2678f3
 release_1,seg_finder,signoff,+2.389,0.00,+0.084,0,0,258575,954cfed
 release_1,oshakati_tf,signoff,+1.447,0.00,+0.052,0,0,336102,954cfed
+bench_2,both,function,-,-,-,-,-,-,0b2bde9

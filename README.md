@@ -18,6 +18,12 @@ release bars, and the project's own checks passed on the same layouts.
 `signoff/pending` is empty. Every figure below comes from that run. The RTL is
 frozen at commit `7b9edcd`.
 
+After the release, commit `0b2bde9` settled the interface points that the
+specification had left open, checks each in the testbench and adds a table port
+assertion (`make table-port-check`). It changes no RTL, constraint or flow
+file. Its function checks (bench, coverage, mutants and gate-level simulation
+at both levels) ran in `bench_2`; the layout checks of `release_1` stand.
+
 ## Targets and results
 
 | target | specification | result |
@@ -55,6 +61,9 @@ Closed:
   simulation, insertion and skew, and flat timing across both levels, each
   seen to fail on a planted fault.
 - The hand-off views of both levels (`make views`).
+- The interface points that the specification had left open (dead reference
+  station, reset edges, masked stations, table read order, settings with offset
+  markers), each checked at its bound in the testbench.
 
 Open and known weaknesses:
 - Size: the partition and the top's own logic synthesize above their first
@@ -68,6 +77,12 @@ Open and known weaknesses:
   holds them to the SDC's design limit, since the timer takes no limit on a
   single pin.
 - No metal density fill is drawn at either level.
+- The table port assertion runs in the simulator only, since sign-off's bench
+  takes no bench that reaches inside the design. Only the collide run writes a
+  word that the trigger reads. The bench's replay models pT writes coarsely, so
+  a missing pT write hold is caught by the assertion alone.
+- Mutant survivors remain at the top, among them an inverted bit 0 of the
+  copied STRAIGHT_EN, which no test catches.
 
 ## Use
 
@@ -79,13 +94,14 @@ versions and the step that each runs are in [tools/README.rst](tools/README.rst)
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | function checks, coverage and mutants of both levels, the partition through placement with its equivalence checks, early sign-off of both levels, the generated sign-off configuration, the floorplan check and its planted-fault test |
+| `make ci` | function checks, coverage and mutants of both levels, the partition through placement with its equivalence checks, early sign-off of both levels, the generated sign-off configuration, the floorplan and table port checks and their planted-fault tests |
 | `make signoff` | both levels to GDS, the sign-off of each level, the own checks and the views (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make LEVEL=seg_finder final abstract` | the partition to GDS and its views for the top |
 | `make LEVEL=oshakati_tf final` | the top to GDS |
 | `make LEVEL=oshakati_tf checks` | the own checks on the routed layouts, flat timing included |
 | `make generated` | the partition's sign-off budget rows and feed points |
 | `make views` | the hand-off views below |
+| `make table-port-check` | the bench's collide run with the table port assertion (`-test` plants a fault) |
 
 `build/` holds every result and is not committed.
 
