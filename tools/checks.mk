@@ -5,7 +5,7 @@
 # finished level cannot rebuild it. A missing layout fails the check.
 CHECK_STAGE ?= 6_final
 PARTITION_STAGE ?= $(CHECK_STAGE)
-CHECKS ?= $(LEVEL_BUILD)/checks
+CHECKS ?= $(LEVEL_BUILD)/checks$(VARIANT_SUFFIX)
 FAULTS = $(CHECKS)/faults
 PARTITION_BUILD ?= $(if $(filter $(PARTITION),$(LEVEL)),$(LEVEL_BUILD),$(PROJECT_DIR)/build/$(PARTITION))
 PARTITION_INSTANCES = u_seg1 u_seg2 u_seg3 u_seg4
@@ -15,7 +15,7 @@ IS_TOP = $(if $(filter $(PARTITION),$(LEVEL)),,1)
 CHECK_PARTS = $(DESIGN_NAME) $(if $(IS_TOP),$(PARTITION))
 part_build = $(if $(filter $(DESIGN_NAME),$(1)),$(LEVEL_BUILD),$(PARTITION_BUILD))
 part_stage = $(if $(filter $(DESIGN_NAME),$(1)),$(CHECK_STAGE),$(PARTITION_STAGE))
-part_odb = $(call part_build,$(1))/results/$(PLATFORM)/$(1)/base/$(call part_stage,$(1)).odb
+part_odb = $(call part_build,$(1))/results/$(PLATFORM)/$(1)/$(if $(filter $(DESIGN_NAME),$(1)),$(VARIANT),base)/$(call part_stage,$(1)).odb
 part_chains = $(call part_build,$(1))/reports/$(PLATFORM)/$(1)/base/scan_chains.txt
 CHECK_NETLISTS = $(CHECK_PARTS:%=$(CHECKS)/%.v)
 
@@ -62,11 +62,11 @@ CHECK_CORNERS = slow typ fast
 check-parasitics:
 	@mkdir -p $(CHECKS)
 	@for part in $(CHECK_PARTS); do \
-	  case $$part in $(DESIGN_NAME)) build=$(LEVEL_BUILD); odb=$(call part_odb,$(DESIGN_NAME));; \
-	    *) build=$(PARTITION_BUILD); odb=$(call part_odb,$(PARTITION));; esac; \
+	  case $$part in $(DESIGN_NAME)) views=$(ABSTRACT); odb=$(call part_odb,$(DESIGN_NAME));; \
+	    *) views=$(PARTITION_BUILD)/abstract; odb=$(call part_odb,$(PARTITION));; esac; \
 	  test -f $$odb || { echo "FAIL: no layout $$odb"; exit 1; }; \
 	  for corner in $(CHECK_CORNERS); do \
-	    spef=$(CHECKS)/$${part}_$$corner.spef; view=$$build/abstract/$${part}_$$corner.spef; \
+	    spef=$(CHECKS)/$${part}_$$corner.spef; view=$$views/$${part}_$$corner.spef; \
 	    case $$corner in slow) rc=$(CORNER_RC_slow);; fast) rc=$(CORNER_RC_fast);; *) rc=$(CORNER_RC_typ);; esac; \
 	    if [ -f $$view ] && [ $$view -nt $$odb ]; then \
 	      ln -sf $$view $$spef; \

@@ -72,3 +72,45 @@ equivalence: $(RESULTS)/$(EQUIV_STAGE).odb $(SYNTH_NETLIST_FILES)
 	  "log_file: eqcheck.log" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; echo "eqcheck exit $$status"; test $$status -eq 0
+
+# Registers whose logic differs between two synthesized netlists
+# The equivalence checker pairs the registers by name and must list every point that
+# differs; exit 1, the netlists differ, is the result expected of a functional change.
+define netlist_differences
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	cp $(2) $(1)/in/base.v
+	cp $(3) $(1)/in/changed.v
+	printf '%s\n' \
+	  "input_paths: [in/base.v, in/changed.v]" \
+	  "verilog_design1_top: $(DESIGN_NAME)" \
+	  "verilog_design2_top: $(DESIGN_NAME)" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(strip $(SLOW_LIB_FILES)),'$(lib)'))]" \
+	  "registers: paired" \
+	  "clock: [$(subst $(space),$(comma) ,$(strip $(4)))]" \
+	  "control_rule: off" \
+	  "max_reported_differences: 100000" \
+	  "threads: $(NUM_CORES)" \
+	  "budget_wall_s: $(EQUIV_BUDGET_S)" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(1)/job.yaml
+	cd $(1) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -E 'Verdict|points that differ' run.log; echo "eqcheck exit $$status"; test $$status -eq 1
+endef
+
+# Synthesized cells by unit
+# The table in the physical plan comes from here; its totals must equal synthesis's own.
+UNIT_CELLS = $(LEVEL_BUILD)/unit_cells.rst
+UNIT_CELLS_ARGS = $(if $(filter oshakati_tf,$(LEVEL)),--expand u_zone_path --fold clock_gate,--kept-units)
+synth_result = $$(sed -n 's/^$(1) //p' $(SYNTH_OUT)/results.txt)
+.PHONY: unit-cells
+unit-cells: $(UNIT_CELLS)
+
+$(UNIT_CELLS): $(SYNTH_NETLIST_FILES) $(PROJECT_DIR)/scripts/unit_cells.py
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/unit_cells.py $(SYNTH_NETLIST_FILES) --top $(DESIGN_NAME) \
+	  --liberty $(KIT_SLOW_LIB) $(foreach lib,$(filter-out $(KIT_SLOW_LIB),$(SLOW_LIB_FILES)),--macro-liberty $(lib)) \
+	  $(foreach file,$(VERILOG_FILES),--rtl $(file)) $(UNIT_CELLS_ARGS) \
+	  --expect-cells $(call synth_result,cells) --expect-registers $(call synth_result,registers) \
+	  --expect-area $(call synth_result,area) > $@.new
+	mv $@.new $@
+	cat $@
