@@ -174,8 +174,8 @@ Second review
        serializers' insertion, and port hold would fail in silicon.
      - medium
      - Port budgets count from the mean clock arrival at the registers, and
-       the physical plan states an insertion target with a window, agreed
-       with chip integration.
+       the physical plan states an insertion target with a window, proposed
+       to chip integration.
      - Flat timing and the insertion script after clock tree synthesis.
    * - S6
      - Hold padding for 385 hit nets per partition had no room between the

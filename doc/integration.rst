@@ -66,20 +66,22 @@ Clock
 ``clk`` enters on the south edge. Insertion from the ``clk`` pin to every
 flip-flop and SRAM clock pin, the partitions' included, was measured on the
 routed layouts of both levels, flat, with the constraints' driver on the pin.
-The window is the one agreed with the chip's clock spine, which feeds the
-serializer blocks beside this one to the same insertion.
+The target and its window are the specification's, proposed to chip
+integration. The chip's clock spine feeds the serializer blocks beside this one,
+which are built to the same insertion, so you must check that their insertion
+lies in this window.
 
-=================================== ============ ============ ============
-figure                              ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-=================================== ============ ============ ============
-target, mean arrival                5.0 ns
-window                              4.6 to 5.4 ns
-insertion, late, all clock pins     4.854 to     2.654 to     1.770 to
-                                    5.278 ns     2.863 ns     1.906 ns
-arrival midway early and late       4.623 to     2.528 to     1.686 to
-                                    5.027 ns     2.726 ns     1.815 ns
-skew across the block               0.404 ns     0.199 ns     0.129 ns
-=================================== ============ ============ ============
+=================================== ============= ============ ============
+figure                              ss_100C_1v60  tt_025C_1v80 ff_n40C_1v95
+=================================== ============= ============ ============
+target, mean arrival, proposed      5.0 ns
+window, proposed                    4.6 to 5.4 ns
+insertion, late, all clock pins     4.854 to      2.654 to     1.770 to
+                                    5.278 ns      2.863 ns     1.906 ns
+arrival midway early and late       4.623 to      2.528 to     1.686 to
+                                    5.027 ns      2.726 ns     1.815 ns
+skew across the block               0.404 ns      0.199 ns     0.129 ns
+=================================== ============= ============ ============
 
 The specification caps insertion at 6.0 ns and skew at 0.7 ns. Skew is read
 between arrivals midway between early and late, so that the 5% derate does not

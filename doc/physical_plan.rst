@@ -12,6 +12,101 @@ top's own logic to about 32,000, against the 18,000 and 17,000 first planned.
 Nothing is cut or added to reach a size, and the outline below is fixed from
 these netlists.
 
+Cells by unit
+-------------
+
+The tables below count the cells of each unit in the synthesized netlists of
+release 1.0 (RTL of commit ``7b9edcd``, synthesized as in run ``release_1``).
+Registers are flip-flop cells, so a clock gate counts as a cell and not as a
+register, in the unit that holds its wrapper. Areas are the cell areas of the
+slow Liberty views before placement, without buffers, tap cells or the scan
+swap. The totals equal the cells, registers and area that synthesis reports for
+each level. The tables are written by ``scripts/unit_cells.py`` from the
+netlist, the Liberty views and the RTL hierarchy. It stops without a table if it
+cannot read the netlist or if its totals differ from those of synthesis.
+
+The partition has 22,488 cells against the 18,000 first planned.
+
+===================== ============= ====== ========= =========
+instance              module         cells registers area, um2
+===================== ============= ====== ========= =========
+u_hit_capture         hit_capture      782       776    15,607
+u_hit_stretch         hit_stretch    5,054     2,321    65,658
+u_pattern_match       pattern_match  6,163       773    43,649
+u_ghost_cancel        ghost_cancel   5,328       897    45,123
+u_seg_select          seg_select     5,126       289    37,919
+seg_finder, own logic seg_finder        35         0       246
+total                               22,488     5,056   208,203
+===================== ============= ====== ========= =========
+
+Synthesis keeps the partition's five units as modules, so every cell carries its
+unit's path and the table equals the report that synthesis gives by module.
+The partition's own logic is 15 tie cells and 20 inverters. One more tie cell
+is in ``u_seg_select``.
+
+The top's own logic has 32,392 standard cells against the 17,000 first planned,
+and 31,330 of them are in ``u_zone_path``.
+
+========================= =========== ====== ========= =========
+instance                  module       cells registers area, um2
+========================= =========== ====== ========= =========
+u_rst_sync                sync_2ff         2         2        40
+u_ctl_rst_sync            reset_sync       3         2        54
+u_seg1                    seg_finder       1         0   258,575
+u_seg2                    seg_finder       1         0   258,575
+u_seg3                    seg_finder       1         0   258,575
+u_seg4                    seg_finder       1         0   258,575
+u_coord_lut1              coord_lut       77        68     1,633
+u_coord_lut2              coord_lut       78        68     1,637
+u_coord_lut3              coord_lut       77        68     1,633
+u_coord_lut4              coord_lut       77        68     1,635
+u_coord_ram1              ram_256x32       1         0   190,713
+u_coord_ram2              ram_256x32       1         0   190,713
+u_coord_ram3              ram_256x32       1         0   190,713
+u_coord_ram4              ram_256x32       1         0   190,713
+u_zone_path, own logic    zone_path      962       741    16,857
+u_zone_path.u_zone_image  zone_image   4,357     1,284    46,750
+u_zone_path.u_zone_match  zone_match  12,619       558    78,205
+u_zone_path.u_zone_select zone_select  6,401       306    44,729
+u_zone_path.u_zone_merge  zone_merge   3,955       309    33,181
+u_zone_path.u_pt_assign   pt_assign    2,830       288    23,635
+u_zone_path.u_track_out   track_out      206       100     2,684
+u_pt_ram0                 ram_1024x8       1         0   203,273
+u_pt_ram1                 ram_1024x8       1         0   203,273
+u_pt_ram2                 ram_1024x8       1         0   203,273
+u_ctl_port                ctl_port       140        86     2,823
+u_ctl_bridge              ctl_bridge      21         9       244
+u_ctl_regs                ctl_regs       365       103     3,980
+oshakati_tf, own logic    oshakati_tf     43        16       492
+between units                            179         0     1,318
+standard cells, sum                   32,392     4,076   261,528
+total                                 32,403     4,076 2,668,500
+========================= =========== ====== ========= =========
+
+The top is flattened in synthesis. Its registers and clock gates keep their
+hierarchy path, but 28,297 of its standard cells are unnamed, so they are placed
+by their connections. An unnamed cell is counted in the unit whose registers it
+feeds (28,068 cells), or else in the unit whose registers feed it (50 cells).
+The other 179 cells cannot be given to one unit in this way and are counted as
+between units. Of these, 136 compare the control port's request address with
+the tables' read addresses and feed both ``u_ctl_bridge`` and ``u_ctl_regs``,
+22 carry the reset, and 19 drive only SRAM pins, mostly the select and write
+enable of the write ports. The register counts of the top are therefore exact,
+while its split of logic between units is an attribution.
+
+The top's own row counts the ports as its own. It holds the 16 registers of
+``oshakati_tf`` itself, the 12 tie cells that hold ``scan_out[60:71]`` at 0
+until the top's own chains are stitched, and 15 cells that feed only these
+registers or the outputs. The one other tie cell is in ``u_ctl_rst_sync``.
+Each SRAM and partition instance counts as one cell with the area of its
+Liberty view, as it does in the synthesis totals.
+
+The top of release 1.1, whose pT assignment differs in one limit, synthesizes
+to 32,010 standard cells and the same 4,076 registers. ``u_pt_assign`` has 2,714
+cells there (116 fewer). The large units whose RTL did not change moved by up
+to 1.7% (``u_zone_image`` 4,281, ``u_zone_match`` 12,503), which is the spread
+that synthesis of the flattened top gives on its own.
+
 Floorplan
 ---------
 
@@ -150,16 +245,18 @@ part                                          budget
 top, ``clk`` pin to a partition clock pin     3.0 ns
 partition, clock pin to its flip-flops        2.5 ns
 insertion target at the slow corner           5.0 ns
-window agreed with chip integration           4.6 to 5.4 ns
+window proposed to chip integration           4.6 to 5.4 ns
 ============================================= ============
 
 The serializer blocks beside this one are built to the same insertion, so the
 port budgets count from the mean clock arrival at the registers. A tree that
 closed well below the target would meet the limits and still fail hold at the
-serializers, which is why the target has a lower bound as well. The outer
-partitions sit about 500 um further from the root than the inner ones, and one
-partition constraint set must close in all four places, so the top balances
-the taps to each partition clock pin.
+serializers, which is why the target has a lower bound as well. The target and
+its window are the specification's, proposed to chip integration, which must
+confirm them against the serializers' insertion. The outer partitions sit about
+500 um further from the root than the inner ones, and one partition constraint
+set must close in all four places, so the top balances the taps to each
+partition clock pin.
 
 Port budgets
 ------------

@@ -38,11 +38,11 @@ partition flops, with views  about 4.49 to 4.86     about 1.70 to 1.71
 Insertion
 ---------
 
-The tree alone gave a mean of 3.88 ns at ss, below the window of 4.6 to 5.4 ns that the blocks on
-the same clock spine are built to. ``cts_repair.tcl`` adds ``clkdlybuf4s25_2`` stages between the
-pin and the trunk driver until the mean reaches 5.0 ns, and takes back a stage that overshoots by
-more than the one before fell short. Two stages gave 4.83 ns on estimates, and sign-off measured
-4.72 ns on the routed layout.
+The tree alone gave a mean of 3.88 ns at ss, below the specification's window of 4.6 to 5.4 ns,
+which is proposed to chip integration for the blocks on the same clock spine. ``cts_repair.tcl``
+adds ``clkdlybuf4s25_2`` stages between the pin and the trunk driver until the mean reaches
+5.0 ns, and takes back a stage that overshoots by more than the one before fell short. Two
+stages gave 4.83 ns on estimates, and sign-off measured 4.72 ns on the routed layout.
 
 The constraints are then read again, so that the port budgets count from the delayed tree, and
 setup and hold are repaired (165 hold buffers, hold margin 0.1 ns).

@@ -33,7 +33,7 @@ at both levels) ran in `bench_2`; the layout checks of `release_1` stand.
 | scan shift mode, 50 ns | met | partition +23.36 / +0.084 ns; top +9.616 / +0.052 ns (setup at ss / hold at ff) |
 | insertion, `clk` pin to any flop or SRAM clock pin, flat | at most 6.0 ns | 4.854 to 5.278 ns at ss, 2.654 to 2.863 at tt, 1.770 to 1.906 at ff |
 | skew across the block, flat | at most 0.7 ns | 0.404 ns at ss, 0.199 at tt, 0.129 at ff |
-| mean clock arrival at ss, window agreed with chip integration | 4.6 to 5.4 ns | 5.007 ns at the top's registers, 4.82 ns at the partitions' |
+| mean clock arrival at ss, window proposed to chip integration | 4.6 to 5.4 ns | 5.007 ns at the top's registers, 4.82 ns at the partitions' |
 | latency, hits in to tracks out | at most 22 cycles | 22 |
 | throughput | at most 2 cycles per image | 2.0 |
 | partition starting utilization | 50% | 49.9% |
