@@ -198,11 +198,13 @@ flat-timing-test: $(FAULTS)/clock_delay.v check-parasitics $(if $(IS_TOP),$(SRAM
 # Table port collision check on the RTL
 # The bench's collide run with a bound assertion on every table wrapper, in the simulator,
 # since sign-off's bench rejects a bench that reaches inside the design. The planted fault
-# is a copy of the control registers without the write hold.
-TABLE_CHECK_RTL = $(PROJECT_DIR)/rtl/pkg/tf_pkg.sv $(sort $(wildcard $(PROJECT_DIR)/rtl/lib/*.sv)) \
-  $(sort $(wildcard $(PROJECT_DIR)/rtl/seg_finder/*.sv)) $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
-TABLE_CHECK_BENCH = $(PROJECT_DIR)/model/tf_model.sv $(PROJECT_DIR)/tb/tf_bench_pkg.sv \
-  $(PROJECT_DIR)/tb/tb_oshakati_tf.sv $(PROJECT_DIR)/tb/table_port_check.sv
+# is a copy of the control registers without the write hold. BENCH_SOURCES names the folder
+# of the sources, so that a release's patched copy can be checked too.
+BENCH_SOURCES ?= $(PROJECT_DIR)
+TABLE_CHECK_RTL = $(BENCH_SOURCES)/rtl/pkg/tf_pkg.sv $(sort $(wildcard $(BENCH_SOURCES)/rtl/lib/*.sv)) \
+  $(sort $(wildcard $(BENCH_SOURCES)/rtl/seg_finder/*.sv)) $(sort $(wildcard $(BENCH_SOURCES)/rtl/top/*.sv))
+TABLE_CHECK_BENCH = $(BENCH_SOURCES)/model/tf_model.sv $(BENCH_SOURCES)/tb/tf_bench_pkg.sv \
+  $(BENCH_SOURCES)/tb/tb_oshakati_tf.sv $(BENCH_SOURCES)/tb/table_port_check.sv
 TABLE_CHECK_MODELS = $(KIT_CELLS)/verilog/primitives.v -v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v \
   $(SRAM_MACROS:%=-v $(SRAM_KIT)/verilog/%.v)
 TABLE_CHECK_DIR = $(PROJECT_DIR)/build/table_port_check
@@ -220,8 +222,8 @@ table-port-check:
 
 table-port-check-test:
 	@mkdir -p $(TABLE_CHECK_DIR)/fault
-	@sed 's/^\( *assign write_now = running && request_write\) && !table_held;/\1;/' $(PROJECT_DIR)/rtl/top/ctl_regs.sv > $(TABLE_CHECK_DIR)/fault/ctl_regs.sv
-	@! cmp -s $(PROJECT_DIR)/rtl/top/ctl_regs.sv $(TABLE_CHECK_DIR)/fault/ctl_regs.sv || { echo "FAIL: the fault was not planted"; exit 1; }
+	@sed 's/^\( *assign write_now = running && request_write\) && !table_held;/\1;/' $(BENCH_SOURCES)/rtl/top/ctl_regs.sv > $(TABLE_CHECK_DIR)/fault/ctl_regs.sv
+	@! cmp -s $(BENCH_SOURCES)/rtl/top/ctl_regs.sv $(TABLE_CHECK_DIR)/fault/ctl_regs.sv || { echo "FAIL: the fault was not planted"; exit 1; }
 	@$(call table_check,$(filter-out %/ctl_regs.sv,$(TABLE_CHECK_RTL)) $(TABLE_CHECK_DIR)/fault/ctl_regs.sv,$(TABLE_CHECK_DIR)/fault/collide.log); \
 	  if grep -q 'at the edge at which port 1 reads it' $(TABLE_CHECK_DIR)/fault/collide.log; then \
 	    echo "PASS: the table port check failed on control registers without the write hold"; \
