@@ -50,6 +50,14 @@ include $(CONFIG)
 
 RESULTS = $(LEVEL_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 STAMPS = $(LEVEL_BUILD)/stamps
+
+# Layout variant that the views, reports and checks read
+# base is the layout that the stages build (release 1.0); a release ECO writes a variant of
+# its own from it.
+TOP_VARIANT ?= base
+VARIANT = $(if $(filter $(PARTITION),$(LEVEL)),base,$(TOP_VARIANT))
+VARIANT_SUFFIX = $(if $(filter base,$(VARIANT)),,_$(VARIANT))
+LAYOUT_RESULTS = $(LEVEL_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(VARIANT)
 include $(PROJECT_DIR)/tools/tools.mk
 include $(PROJECT_DIR)/tools/checks.mk
 
@@ -160,9 +168,9 @@ redo-floorplan redo-place redo-cts redo-route redo-eco redo-final: redo-%:
 # They are taken from the routed database if it stands when make starts, else from the
 # placement.
 ifndef ABSTRACT_SOURCE
-ABSTRACT_SOURCE := $(if $(wildcard $(RESULTS)/6_final.odb),6_final,3_place)
+ABSTRACT_SOURCE := $(if $(wildcard $(LAYOUT_RESULTS)/6_final.odb),6_final,3_place)
 endif
-ABSTRACT = $(LEVEL_BUILD)/abstract
+ABSTRACT = $(LEVEL_BUILD)/abstract$(VARIANT_SUFFIX)
 ROUTED_SOURCE = $(filter 5_route 5_4_eco 6_final,$(ABSTRACT_SOURCE))
 CORNER_RC_slow = max
 CORNER_RC_fast = min
@@ -175,7 +183,7 @@ abstract: $(ABSTRACT)/$(DESIGN_NAME).lef $(foreach corner,slow fast typ,$(ABSTRA
 $(ABSTRACT)/$(DESIGN_NAME)_slow.lib: KIT_LIB = $(KIT_SLOW_LIB)
 $(ABSTRACT)/$(DESIGN_NAME)_fast.lib: KIT_LIB = $(KIT_FAST_LIB)
 $(ABSTRACT)/$(DESIGN_NAME)_typ.lib: KIT_LIB = $(KIT_TYP_LIB)
-$(ABSTRACT)/$(DESIGN_NAME)_%.lib: $(RESULTS)/$(ABSTRACT_SOURCE).odb $(PROJECT_DIR)/flow/common/abstract.tcl \
+$(ABSTRACT)/$(DESIGN_NAME)_%.lib: $(LAYOUT_RESULTS)/$(ABSTRACT_SOURCE).odb $(PROJECT_DIR)/flow/common/abstract.tcl \
   $(if $(ROUTED_SOURCE),$(ABSTRACT)/$(DESIGN_NAME)_%.spef)
 	mkdir -p $(@D)
 	ODB_FILE=$< KIT_LIB=$(KIT_LIB) MACRO_LIBS="$(if $(IS_TOP),$(SRAM_LIBS) $(PARTITION_VIEWS)/$(PARTITION)_$*.lib)" CORNER=$* OUT_FILE=$@ LEF_FILE=$(if $(filter slow,$*),$(ABSTRACT)/$(DESIGN_NAME).lef) \
@@ -186,7 +194,7 @@ $(ABSTRACT)/$(DESIGN_NAME)_%.lib: $(RESULTS)/$(ABSTRACT_SOURCE).odb $(PROJECT_DI
 $(ABSTRACT)/$(DESIGN_NAME).lef: $(ABSTRACT)/$(DESIGN_NAME)_slow.lib
 
 # Parasitics of the routed layout, from the kit's rules for each corner
-$(ABSTRACT)/$(DESIGN_NAME)_%.spef: $(RESULTS)/$(ABSTRACT_SOURCE).odb $(PROJECT_DIR)/flow/common/extract.tcl
+$(ABSTRACT)/$(DESIGN_NAME)_%.spef: $(LAYOUT_RESULTS)/$(ABSTRACT_SOURCE).odb $(PROJECT_DIR)/flow/common/extract.tcl
 	mkdir -p $(@D)
 	ODB_FILE=$< RC_RULES=$(subst %s,$(CORNER_RC_$*),$(KIT_RC_RULES)) OUT_FILE=$@ \
 	  $(PNR) $(PROJECT_DIR)/flow/common/extract.tcl
@@ -194,11 +202,11 @@ $(ABSTRACT)/$(DESIGN_NAME)_%.spef: $(RESULTS)/$(ABSTRACT_SOURCE).odb $(PROJECT_D
 # Netlist and GDS of the routed layout
 # The flow draws the pins on datatype 16 alone, where the top's wires would stop short of
 # metal, so the hand-off copy draws them on 20 as well.
-$(ABSTRACT)/$(DESIGN_NAME).v: $(RESULTS)/6_final.v
+$(ABSTRACT)/$(DESIGN_NAME).v: $(LAYOUT_RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(ABSTRACT)/$(DESIGN_NAME).gds: $(RESULTS)/6_final.gds $(PROJECT_DIR)/flow/common/pin_metal.py
+$(ABSTRACT)/$(DESIGN_NAME).gds: $(LAYOUT_RESULTS)/6_final.gds $(PROJECT_DIR)/flow/common/pin_metal.py
 	mkdir -p $(@D)
 	$(PYTHON_EXE) $(PROJECT_DIR)/flow/common/pin_metal.py $< $@
 
@@ -215,7 +223,7 @@ views:
 
 level-views: abstract $(VIEW_SDC)
 
-$(ABSTRACT)/$(DESIGN_NAME)_%.sdc: $(RESULTS)/6_final.odb $(ABSTRACT)/$(DESIGN_NAME)_slow.spef \
+$(ABSTRACT)/$(DESIGN_NAME)_%.sdc: $(LAYOUT_RESULTS)/6_final.odb $(ABSTRACT)/$(DESIGN_NAME)_slow.spef \
   $(PROJECT_DIR)/flow/common/write_sdc.tcl $(wildcard $(PROJECT_DIR)/constraints/$(LEVEL)/*)
 	mkdir -p $(@D)
 	ODB_FILE=$< SPEF_FILE=$(ABSTRACT)/$(DESIGN_NAME)_slow.spef LIB_FILES="$(SLOW_LIB_FILES)" \
@@ -223,7 +231,7 @@ $(ABSTRACT)/$(DESIGN_NAME)_%.sdc: $(RESULTS)/6_final.odb $(ABSTRACT)/$(DESIGN_NA
 	  $(PNR) $(PROJECT_DIR)/flow/common/write_sdc.tcl
 
 # Routed timing, one session a mode and corner
-TIMING = $(LEVEL_BUILD)/timing
+TIMING = $(LEVEL_BUILD)/timing$(VARIANT_SUFFIX)
 TIMING_MODES = $(basename $(notdir $(wildcard $(PROJECT_DIR)/constraints/$(LEVEL)/*.sdc)))
 CORNER_LIBS_slow = $(SLOW_LIB_FILES)
 CORNER_LIBS_fast = $(FAST_LIB_FILES)
@@ -231,7 +239,7 @@ CORNER_LIBS_fast = $(FAST_LIB_FILES)
 timing: $(foreach mode,$(TIMING_MODES),$(foreach corner,slow fast,$(TIMING)/$(mode)_$(corner).rpt))
 
 define timing_report
-$(TIMING)/$(1)_$(2).rpt: $(RESULTS)/6_final.odb $(ABSTRACT)/$(DESIGN_NAME)_$(2).spef \
+$(TIMING)/$(1)_$(2).rpt: $(LAYOUT_RESULTS)/6_final.odb $(ABSTRACT)/$(DESIGN_NAME)_$(2).spef \
   $(PROJECT_DIR)/flow/common/routed_timing.tcl $(wildcard $(PROJECT_DIR)/constraints/$(LEVEL)/*)
 	mkdir -p $$(@D)
 	ODB_FILE=$$< SPEF_FILE=$(ABSTRACT)/$(DESIGN_NAME)_$(2).spef LIB_FILES="$(CORNER_LIBS_$(2))" \
@@ -253,9 +261,9 @@ endif
 # Layout picture
 PICTURE_STAGE ?= 3_place
 .PHONY: picture
-picture: $(LEVEL_BUILD)/$(PICTURE_STAGE).png
+picture: $(LEVEL_BUILD)/$(PICTURE_STAGE)$(VARIANT_SUFFIX).png
 
-$(LEVEL_BUILD)/%.png: $(RESULTS)/%.def $(PROJECT_DIR)/flow/common/picture.tcl
+$(LEVEL_BUILD)/%$(VARIANT_SUFFIX).png: $(LAYOUT_RESULTS)/%.def $(PROJECT_DIR)/flow/common/picture.tcl
 	DEF_FILE=$< OUT_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash $(PROJECT_DIR)/flow/common/picture.tcl
 
@@ -263,10 +271,10 @@ $(LEVEL_BUILD)/%.png: $(RESULTS)/%.def $(PROJECT_DIR)/flow/common/picture.tcl
 .PHONY: doc-picture
 doc-picture: $(PROJECT_DIR)/doc/$(DESIGN_NAME)_layout.png
 
-$(PROJECT_DIR)/doc/$(DESIGN_NAME)_layout.png: $(LEVEL_BUILD)/6_final.png
+$(PROJECT_DIR)/doc/$(DESIGN_NAME)_layout.png: $(LEVEL_BUILD)/6_final$(VARIANT_SUFFIX).png
 	convert $< -resize 400x -colors 16 PNG8:$@
 
-$(RESULTS)/%.def: $(RESULTS)/%.odb
+$(LAYOUT_RESULTS)/%.def: $(LAYOUT_RESULTS)/%.odb
 	ODB_FILE=$< OUT_FILE=$@ $(PNR) $(PROJECT_DIR)/flow/common/write_def.tcl
 
 # SRAM views at run time
@@ -286,6 +294,116 @@ $(KIT_BUILD)/%.lef: $(SRAM_KIT)/lef/%.lef $(PROJECT_DIR)/Makefile
 
 .PHONY: kit
 kit: $(SRAM_LIBS) $(SRAM_LEFS)
+
+# Release 1.1
+# A base-layer ECO of the routed 1.0 top. The RTL and bench changes stand as patches in
+# eco/1.1, which are applied to a copy of the sources; the 1.0 sources and the stages that
+# build the base layout stay as they are. The layout script starts from the routed base, and
+# its result is the top's variant release_1_1.
+RELEASE_NAME = release_1_1
+RELEASE_DIR = $(PROJECT_DIR)/eco/1.1
+RELEASE_BUILD = $(PROJECT_DIR)/build/$(RELEASE_NAME)
+RELEASE_SOURCES = $(RELEASE_BUILD)/src
+RELEASE_STAMPS = $(RELEASE_BUILD)/stamps
+RELEASE_PATCHES = $(sort $(wildcard $(RELEASE_DIR)/*.patch))
+RELEASE_SOURCE_FILES = $(sort $(shell find $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(PROJECT_DIR)/model -type f)) $(RELEASE_PATCHES)
+
+$(RELEASE_STAMPS)/sources.sha256: $(RELEASE_SOURCE_FILES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(RELEASE_SOURCE_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(RELEASE_NAME) sources: inputs changed"; fi
+
+# Apply the patches to a copy of the sources
+.PHONY: release-sources
+release-sources: $(RELEASE_SOURCES)/.patched
+
+$(RELEASE_SOURCES)/.patched: $(RELEASE_STAMPS)/sources.sha256
+	rm -rf $(RELEASE_SOURCES)
+	mkdir -p $(RELEASE_SOURCES)
+	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(PROJECT_DIR)/model $(RELEASE_SOURCES)/
+	for patch in $(RELEASE_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(RELEASE_SOURCES) < $$patch || exit 1; done
+	touch $@
+
+ifeq ($(LEVEL),oshakati_tf)
+RELEASE_NETLIST = $(RELEASE_BUILD)/synth/$(DESIGN_NAME).v
+RELEASE_DIFFERENCES = $(RELEASE_BUILD)/differences
+RELEASE_RESULTS = $(LEVEL_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(RELEASE_NAME)
+RELEASE_VERILOG := $(patsubst $(PROJECT_DIR)/rtl/%,$(RELEASE_SOURCES)/rtl/%,$(VERILOG_FILES))
+RELEASE_SYNTH_INPUTS = $(RELEASE_SOURCE_FILES) $(wildcard $(PROJECT_DIR)/constraints/$(LEVEL)/*) \
+  $(PROJECT_DIR)/tools/synth.tcl $(CONFIG) $(LEVEL_INPUTS)
+RELEASE_ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(SYNTH_NETLIST_FILES) $(RELEASE_NETLIST) \
+  $(wildcard $(RELEASE_DIR)/*.tcl) $(PROJECT_DIR)/scripts/netlist_patch.py $(CONFIG) \
+  $(wildcard $(PROJECT_DIR)/constraints/$(LEVEL)/*) $(LEVEL_DIR)/padding.tcl
+RELEASE_FINAL_INPUTS = $(RELEASE_RESULTS)/6_1_fill.odb $(RELEASE_RESULTS)/6_1_fill.sdc $(CONFIG)
+$(foreach stage,synth eco final,$(eval $(call stage_hash,$(RELEASE_NAME)_$(stage),RELEASE_$(shell echo $(stage) | tr a-z A-Z)_INPUTS)))
+
+# Synthesize the changed RTL
+$(RELEASE_NETLIST): SYNTH_OUT = $(RELEASE_BUILD)/synth
+$(RELEASE_NETLIST): export VERILOG_FILES = $(RELEASE_VERILOG)
+$(RELEASE_NETLIST): $(STAMPS)/$(RELEASE_NAME)_synth.sha256 $(RELEASE_SOURCES)/.patched
+	$(run_synthesis)
+
+# List the registers whose logic changed
+$(RELEASE_DIFFERENCES)/report.json: $(SYNTH_NETLIST_FILES) $(RELEASE_NETLIST)
+	$(call netlist_differences,$(realpath $(PROJECT_DIR)/build)/$(RELEASE_NAME)/differences,$(SYNTH_NETLIST_FILES),$(RELEASE_NETLIST),clk ctl_clk)
+
+# Patch the routed base
+# The stage reads the base's final database under a name of its own, so that the flow's
+# steps of the variant never take it for their own result.
+RELEASE_ECO = export ECO_DIR=$(RELEASE_DIR) ECO_NETLIST=$(RELEASE_NETLIST) \
+  ECO_DIFFERENCES=$(RELEASE_DIFFERENCES)/report.json ECO_PREFIX=eco_1_1 ECO_STEM=5_9_eco \
+  ECO_SETUP_MARGIN=0.1 ECO_PADDING_TCL=$(LEVEL_DIR)/padding.tcl PYTHON_EXE=$(PYTHON_EXE)
+.PHONY: release-eco release-final
+release-eco: $(RELEASE_RESULTS)/6_1_fill.odb
+release-final: $(RELEASE_RESULTS)/6_final.gds
+
+$(RELEASE_RESULTS)/6_1_fill.odb $(RELEASE_RESULTS)/6_1_fill.sdc &: $(STAMPS)/$(RELEASE_NAME)_eco.sha256 $(RELEASE_DIFFERENCES)/report.json
+	mkdir -p $(RELEASE_RESULTS)
+	cp $(RESULTS)/6_final.odb $(RELEASE_RESULTS)/5_9_base.odb
+	cp $(RESULTS)/6_final.sdc $(RELEASE_RESULTS)/5_9_base.sdc
+	$(RELEASE_ECO); $(ORFS) FLOW_VARIANT=$(RELEASE_NAME) run RUN_SCRIPT=$(RELEASE_DIR)/layout.tcl RUN_LOG_NAME_STEM=5_9_eco
+
+# Frozen table of the sign-off configuration
+# The committed copy must equal this one, which sign-off's rebuilt check holds.
+RELEASE_GENERATED = $(RELEASE_BUILD)/generated
+RELEASE_FROZEN = $(RELEASE_GENERATED)/oshakati_tf_1_1.frozen.toml
+.PHONY: release-generated
+release-generated: $(RELEASE_FROZEN)
+
+$(RELEASE_FROZEN): $(RELEASE_RESULTS)/6_1_fill.odb
+	mkdir -p $(@D)
+	{ echo "# Frozen layout of release 1.1, generated by make from the ECO stage's list of removed cells"; \
+	  echo; \
+	  echo "[frozen]"; \
+	  echo 'start = "build/oshakati_tf/results/sky130hd/oshakati_tf/base/6_final.def"'; \
+	  echo 'keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]'; \
+	  echo 'reason = "the patch removes the logic of the old two-station pT field, which nothing reads once the changed registers take their new cones; the spare flip-flops are new registers whose clocks are tied low, which the clock tree check counts as added sinks"'; \
+	  echo "except = ["; \
+	  sed 's/\\/\\\\/g; s/^\([^ ]*\) .*/  "\1",/' $(RELEASE_RESULTS)/5_9_eco_removed.txt; \
+	  grep '__df' $(RELEASE_RESULTS)/5_9_eco_spares.txt | sed 's/^\([^ ]*\) .*/  "\1",/'; \
+	  echo "]"; } > $@
+
+# The patch script on a bad input
+# A list of differences cut short, as the checker writes it by default, must stop the script.
+PATCH_TEST = $(RELEASE_BUILD)/patch_test
+.PHONY: netlist-patch-test
+netlist-patch-test: $(RELEASE_DIFFERENCES)/report.json $(RELEASE_RESULTS)/6_1_fill.odb
+	@mkdir -p $(PATCH_TEST)
+	@$(PYTHON_EXE) -c "import json, sys; report = json.load(open(sys.argv[1])); \
+	  report['diagnosis']['failing'] = report['diagnosis']['failing'][:16]; json.dump(report, open(sys.argv[2], 'w'))" \
+	  $(RELEASE_DIFFERENCES)/report.json $(PATCH_TEST)/report.json
+	@if $(PYTHON_EXE) $(PROJECT_DIR)/scripts/netlist_patch.py --changed $(RELEASE_NETLIST) \
+	  --differing $(PATCH_TEST)/report.json --layout $(RELEASE_RESULTS)/5_9_eco_layout.txt \
+	  $(SLOW_LIB_FILES:%=--lib %) --out $(PATCH_TEST)/patch.tcl > $(PATCH_TEST)/patch.log 2>&1; then \
+	  echo "FAIL: the patch script took a cut list of differences"; exit 1; fi
+	@grep 'NETLIST PATCH FAIL' $(PATCH_TEST)/patch.log
+	@echo "PASS: the patch script stopped on a cut list of differences"
+
+RELEASE_FINAL = $(foreach type,gds odb def v sdc,$(RELEASE_RESULTS)/6_final.$(type))
+$(RELEASE_FINAL) &: $(STAMPS)/$(RELEASE_NAME)_final.sha256
+	cp $(RELEASE_RESULTS)/6_1_fill.sdc $(RELEASE_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(RELEASE_NAME) do-6_report do-gds
+endif
 
 # Generated sign-off configuration of the partition
 # The committed copies in signoff/ must equal these, which sign-off's rebuilt check holds.
@@ -341,11 +459,13 @@ ci: ci-function ci-seg_finder ci-top
 	@$(call timed,$(MAKE) LEVEL=seg_finder floorplan-check,partition floorplan check)
 	@$(call timed,$(MAKE) LEVEL=oshakati_tf floorplan-check,top floorplan check)
 	@$(call timed,$(MAKE) floorplan-check-test,floorplan check on planted faults)
-	@$(call timed,$(MAKE) table-port-check,table port check)
-	@$(call timed,$(MAKE) table-port-check-test,table port check on a planted fault)
+	@$(call timed,$(MAKE) table-port-check BENCH_SOURCES=$(RELEASE_SOURCES),table port check)
+	@$(call timed,$(MAKE) table-port-check-test BENCH_SOURCES=$(RELEASE_SOURCES),table port check on a planted fault)
 
+# The function checks run on the sources of release 1.1, the 1.0 sources with its patches.
 ci-function:
-	@$(call timed,signoff run signoff/oshakati_tf.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out build/ci/oshakati_tf,top function)
+	@$(call timed,$(MAKE) release-sources,release sources)
+	@$(call timed,signoff run signoff/oshakati_tf_1_1.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out build/ci/oshakati_tf_1_1,top function)
 	@$(call timed,signoff run signoff/seg_finder.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out build/ci/seg_finder,partition function)
 
 ci-top:
@@ -353,24 +473,36 @@ ci-top:
 	@$(call timed,$(MAKE) LEVEL=oshakati_tf early,top early sign-off)
 
 # Whole sign-off of every level
-# Builds both levels to GDS, the partition first since the top reads its views, and the
-# generated sign-off configuration. It then runs the sign-off command on each level, the own
-# checks on the routed layouts and the hand-off views, goes on past a failed check so that
-# every result is seen, and fails at the end if any did. SIGNOFF_FLAGS=--release runs the
-# release bars.
+# Builds both levels to GDS, the partition first since the top reads its views, then the
+# release's ECO of the top and the generated sign-off configuration. It then runs the sign-off
+# command on each level, the own checks on the routed layouts and the hand-off views, goes on
+# past a failed check so that every result is seen, and fails at the end if any did.
+# SIGNOFF_FLAGS=--release runs the release bars. make signoff signs off release 1.1, and
+# make signoff-1.0 rebuilds and signs off release 1.0 as it was released.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
-.PHONY: signoff
-signoff:
+.PHONY: signoff signoff-1.0 layouts
+layouts:
 	$(MAKE) LEVEL=seg_finder final
 	$(MAKE) LEVEL=seg_finder abstract
 	$(MAKE) LEVEL=oshakati_tf final
 	$(MAKE) generated
+
+define whole_signoff
 	@failed=""; \
-	signoff run signoff/seg_finder.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed seg_finder-signoff"; \
-	signoff run signoff/oshakati_tf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed oshakati_tf-signoff"; \
+	signoff run signoff/seg_finder.toml -D release=$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed seg_finder-signoff"; \
+	signoff run $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed oshakati_tf-signoff"; \
 	$(MAKE) LEVEL=seg_finder checks || failed="$$failed seg_finder-checks"; \
-	$(MAKE) LEVEL=oshakati_tf checks || failed="$$failed oshakati_tf-checks"; \
-	$(MAKE) views || failed="$$failed views"; \
+	$(MAKE) LEVEL=oshakati_tf TOP_VARIANT=$(3) checks || failed="$$failed oshakati_tf-checks"; \
+	$(MAKE) TOP_VARIANT=$(3) views || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
-	echo "MAKE SIGNOFF PASS: both levels signed off, own checks passed, views built"
+	echo "MAKE SIGNOFF PASS: both levels of release $(4) signed off, own checks passed, views built"
+endef
+
+signoff: layouts
+	$(MAKE) release-sources
+	$(MAKE) LEVEL=oshakati_tf release-final release-generated
+	$(call whole_signoff,_1_1,signoff/oshakati_tf_1_1.toml,$(RELEASE_NAME),1.1)
+
+signoff-1.0: layouts
+	$(call whole_signoff,,signoff/oshakati_tf.toml,base,1.0)

@@ -321,3 +321,57 @@ rail   partition   top      sum      limit
 VDD    0.0094%     0.74%    0.75%    3%
 VSS    0.0094%     0.31%    0.32%    3%
 ====== =========== ======== ======== ===========
+
+Spare gates
+-----------
+
+Release 1.1 adds spare gates to the top for later metal-only changes. They
+stand in 20 clusters of 23 cells, 460 cells in all, which is 1.2% of the top's
+38,671 placed cells of release 1.0. Each cluster has its own tie cell, which
+holds every input of the cluster low. The outputs are left open, and every
+spare is marked dont_touch, so no repair sizes, moves or removes it.
+
+The clusters sit among the registers of the logic that later changes are
+most likely to touch. The ECO splits the spread of each group of registers
+into equal parts along its longer side and places one cluster at the middle of
+each part, in the nearest free sites.
+
+======================= =============================================== ========
+logic                   registers that place the clusters               clusters
+======================= =============================================== ========
+zone logic              ``u_zone_path.u_zone_*``, ``u_zone_path.g_line*`` 8
+pT assignment           ``u_zone_path.u_pt_assign.*``                   4
+track output            ``u_zone_path.u_track_out.*``                   4
+control registers       ``u_ctl_regs.*``, ``u_ctl_port.*``              4
+======================= =============================================== ========
+
+Each cluster holds the following cells.
+
+====================== ===== ==========================================
+cell                   count use
+====================== ===== ==========================================
+``inv_2``              4     inversion, small fixes of polarity
+``buf_4``              2     buffering of a new or longer net
+``nand2_2``            3     gating and small logic
+``nor2_2``             3     gating and small logic
+``a21oi_2``            2     AND-OR-invert, a qualified enable
+``o21ai_2``            2     OR-AND-invert
+``a22oi_2``            1     a two-way select without a mux
+``mux2_2``             2     a select, or a register's hold path
+``dfxtp_2``            2     a new pipeline register
+``dfrtp_2``            1     a new register with reset
+``conb_1``             1     the cluster's tie cell
+====================== ===== ==========================================
+
+A metal-only change connects a spare as follows. Cut the wires that join the
+spare's inputs to its cluster's tie net, route the new nets to the inputs and
+from the output, and leave the tie cell on the remaining inputs. For a spare
+flip-flop, route its clock pin from the nearest leaf of the clock tree and
+check the skew and hold of the new register in the sign-off run, since the
+flip-flops stand off the clock tree until then. Every such change lies in the
+metal and via layers from mcon up, so the base layers of the layout stay as
+they are.
+
+The spares are on no scan chain. A spare flip-flop that takes on a function
+is therefore not tested by scan, and a change that needs it on a chain must
+stitch it in by metal as well.
