@@ -43,14 +43,43 @@ if {[llength $sinks] == 0} {
 }
 
 # Flag registers that no clock reaches
+# Spare flip-flops, named by SPARE_CELLS, stand off the tree with their clocks tied low. They
+# are counted apart, and only while a tie cell drives their clock pin.
+set spare_patterns [expr {[info exists ::env(SPARE_CELLS)] ? $::env(SPARE_CELLS) : ""}]
+proc tied_spare {pin} {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  set spare 0
+  foreach pattern $::spare_patterns {
+    if {[string match $pattern $name]} {
+      set spare 1
+    }
+  }
+  if {!$spare} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    if {[string match *__conb_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set unclocked 0
+set spares 0
 foreach pin $all {
   if {[llength [get_property $pin clocks]] == 0} {
+    if {[tied_spare $pin]} {
+      incr spares
+      continue
+    }
     if {$unclocked < 5} {
       puts "Clock insertion: [get_full_name $pin] is reached by no clock"
     }
     incr unclocked
   }
+}
+if {$spares} {
+  puts "Clock insertion: $spares spare flip-flops have their clocks tied low and are left out"
 }
 if {$unclocked} {
   puts "Clock insertion: $unclocked clock pins are reached by no clock"

@@ -161,7 +161,7 @@ $(FAULTS)/clock_delay.v: check-netlists $(if $(IS_TOP),$(SRAM_LEFS))
 
 # Clock insertion and skew
 clock-check: check-netlists check-parasitics $(if $(IS_TOP),$(SRAM_LIBS))
-	@$(call timing_env,$(CHECK_CORNERS),$(CHECK_NETLISTS)) REPORT_FILE=$(CHECKS)/clock_insertion.csv \
+	@$(call timing_env,$(CHECK_CORNERS),$(CHECK_NETLISTS)) REPORT_FILE=$(CHECKS)/clock_insertion.csv SPARE_CELLS="spare_*" \
 	  $(PNR) $(PROJECT_DIR)/scripts/clock_insertion.tcl \
 	  2>&1 | tee $(CHECKS)/clock_insertion.log | grep -E '^(Design|Parasitics|Found|Clock|Corner|CLOCK|Error|\[ERROR)'; \
 	  $(call verdict,$(CHECKS)/clock_insertion.log,CLOCK INSERTION,$$?)
@@ -228,3 +228,10 @@ table-port-check-test:
 	  if grep -q 'at the edge at which port 1 reads it' $(TABLE_CHECK_DIR)/fault/collide.log; then \
 	    echo "PASS: the table port check failed on control registers without the write hold"; \
 	  else echo "FAIL: the table port check missed control registers without the write hold"; exit 1; fi
+
+# A bench run on synthesized netlists of the top, with the partition as RTL
+# $(1) sources, $(2) top netlist, $(3) plusargs, $(4) log
+netlist_bench = $(SIM_EXE) sim --threads 4 --build-threads 4 --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+  $(TABLE_CHECK_MODELS) $(1)/rtl/pkg/tf_pkg.sv $(sort $(wildcard $(1)/rtl/lib/*.sv)) \
+  $(sort $(wildcard $(1)/rtl/seg_finder/*.sv)) $(2) $(1)/model/tf_model.sv $(1)/tb/tf_bench_pkg.sv \
+  $(1)/tb/tb_oshakati_tf.sv --top tb_oshakati_tf $(3) > $(4) 2>&1
