@@ -399,6 +399,22 @@ netlist-patch-test: $(RELEASE_DIFFERENCES)/report.json $(RELEASE_RESULTS)/6_1_fi
 	@grep 'NETLIST PATCH FAIL' $(PATCH_TEST)/patch.log
 	@echo "PASS: the patch script stopped on a cut list of differences"
 
+# Two-station test of release 1.1 on both releases' synthesized netlists
+# It must pass on the 1.1 netlist and fail on the 1.0 one, whose D5 field still takes shift 4.
+TWOSTATION = $(RELEASE_BUILD)/twostation
+.PHONY: twostation-check
+twostation-check: $(SYNTH_NETLIST_FILES) $(RELEASE_NETLIST) $(RELEASE_SOURCES)/.patched
+	@mkdir -p $(TWOSTATION)
+	@echo "Running the two-station test on the 1.1 and the 1.0 netlist"
+	@$(call netlist_bench,$(RELEASE_SOURCES),$(RELEASE_NETLIST),+test=twostation +period_ns=12.475,$(TWOSTATION)/release_1_1.log); \
+	  $(call netlist_bench,$(RELEASE_SOURCES),$(SYNTH_NETLIST_FILES),+test=twostation +period_ns=12.475,$(TWOSTATION)/release_1_0.log); \
+	  grep -m2 'ERROR two-station' $(TWOSTATION)/release_1_0.log | cut -c1-160; \
+	  grep -h '^BENCH' $(TWOSTATION)/release_1_1.log $(TWOSTATION)/release_1_0.log; \
+	  if grep -q '^BENCH PASS' $(TWOSTATION)/release_1_1.log && grep -q '^BENCH FAIL' $(TWOSTATION)/release_1_0.log \
+	    && grep -q 'ERROR two-station tracks' $(TWOSTATION)/release_1_0.log; then \
+	    echo "TWOSTATION CHECK PASS: the test passes on the 1.1 netlist and fails on the 1.0 netlist"; \
+	  else echo "TWOSTATION CHECK FAIL"; exit 1; fi
+
 RELEASE_FINAL = $(foreach type,gds odb def v sdc,$(RELEASE_RESULTS)/6_final.$(type))
 $(RELEASE_FINAL) &: $(STAMPS)/$(RELEASE_NAME)_final.sha256
 	cp $(RELEASE_RESULTS)/6_1_fill.sdc $(RELEASE_RESULTS)/6_final.sdc

@@ -154,6 +154,36 @@ station 1 first), 11 on the top's ``clk`` (ports 60 to 70) and one on
 ``ctl_clk`` (port 71). No chain crosses a partition edge or a clock. The
 constraints time shift mode at 50 ns on both clocks.
 
+pT tables
+---------
+
+Release 1.1 changes the meaning of the pT table words of classes 5 and 6,
+which give the pT of tracks with two stations. Their difference field now
+steps once per phi bin (32 units) and saturates at 480 units, where release
+1.0 stepped every 16 units and saturated at 240. Your table software must
+regenerate words 0x280 to 0x37F of each of the three pT tables for the new
+field, as the interface description gives under pT table words, and load them
+through the control port at these addresses:
+
+======== ====================
+pT table port addresses
+======== ====================
+0        0x2280 to 0x237F
+1        0x2680 to 0x277F
+2        0x2A80 to 0x2B7F
+======== ====================
+
+Words of classes 0 to 4 and the coordinate tables are unchanged, and you load
+them as for release 1.0. A table set made for 1.0 still loads, but gives
+wrong pT to two-station tracks. Words of pair number 3, and magnitudes above
+a pair's largest one (specification, pT assignment), are never read.
+
+A write that meets a trigger read of the same word is held, so each track
+reads a whole old or a whole new word (interface description, Requests that
+meet). The reload takes one access per word, and tracks sent while it runs
+can read old words at some addresses and new ones at others. Discard the
+tracks of that time, or reload while the trigger is not in use.
+
 SRAM figures
 ------------
 

@@ -137,6 +137,45 @@ INFO         7:4    RO           STRAIGHT_PATTERNS
 Bits not listed read as 0 and ignore writes. A table read returns the whole
 word, a pT table word zero-extended.
 
+pT table words
+--------------
+
+The trigger reads pT table K for track slot K at the 10-bit word address
+{class, field} given in the specification (:doc:`specification`, pT
+assignment), so you write that word at port address 0x2000 + 0x400 K + the
+word address. Classes 0 to 4 (words 0x000 to 0x27F) hold tracks of three or
+four stations, and their words mean the same in releases 1.0 and 1.1.
+
+Classes 5 and 6 (words 0x280 to 0x37F) hold tracks of two stations a and b,
+with d = phi(b) - phi(a) in phi units. In release 1.1 their word address is:
+
+======= ==============================================================
+bits    content
+======= ==============================================================
+9:7     class, 5 when station 1 is one of the two and 6 otherwise
+6:5     pair number (table below), 3 is never read
+4       1 when d < 0
+3:0     min(abs(d) >> 5, 15), one step per phi bin, saturated at 480
+        units
+======= ==============================================================
+
+===== ==== ========
+class pair stations
+===== ==== ========
+5     0    1 and 2
+5     1    1 and 3
+5     2    1 and 4
+6     0    2 and 3
+6     1    2 and 4
+6     2    3 and 4
+===== ==== ========
+
+In release 1.0, bits 3:0 held min(abs(d) >> 4, 15), which steps every 16
+units and saturates at 240 units. A table written for 1.0 therefore gives
+wrong pT to two-station tracks in 1.1. Not every magnitude is reached, since
+the segment match limits how far apart the two stations can be. The
+specification lists the largest magnitude of each pair.
+
 Station markers
 ---------------
 

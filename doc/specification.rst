@@ -11,8 +11,8 @@ transverse momentum (pT) and sends them north. The main clock ``clk`` runs at
 specified in the interface document (:doc:`interface`), the floorplan, clock
 and power in the physical plan (:doc:`physical_plan`).
 
-This document defines the function exactly enough to build the reference model
-from it. Every rule below is one that the testbench checks.
+This document defines the function of release 1.1 exactly enough to build the
+reference model from it. Every rule below is one that the testbench checks.
 
 Parameters
 ----------
@@ -278,8 +278,32 @@ otherwise. Their field is {pair, D5(d(a, b))}, with the pair number in bits
 0 for 2-3, 1 for 2-4 and 2 for 3-4. Class 7 is not used.
 
 Dw(d) is a w-bit compressed difference: its top bit is 1 when d < 0, and its
-other bits hold min(abs(d) >> shift, 2^(w-1) - 1), with shift 5 for D4, 6 for
-D3 and 4 for D5.
+other bits hold min(abs(d) >> shift, 2^(w-1) - 1). The shifts and the
+resulting steps and saturation points are:
+
+===== ===== ================= ====================================
+field shift step              magnitude saturates at abs(d) of
+===== ===== ================= ====================================
+D4    5     32 units (1 bin)  224 units (7 bins)
+D3    6     64 units (2 bins) 192 units (6 bins)
+D5    5     32 units (1 bin)  480 units (15 bins)
+===== ===== ================= ====================================
+
+The segment match bounds the difference of a two-station track. Its stations
+a and b can be at most w(s, a) + w(s, b) bins apart, so with straightness
+pattern 3 enabled abs(d) is at most 32 (w(3, a) + w(3, b)) + 31 units. Higher
+magnitudes of D5 are never read for that pair.
+
+========== ============== ======================
+stations   largest abs(d) largest D5 magnitude
+========== ============== ======================
+1, 2       287 units      8
+1, 3       415 units      12
+1, 4       543 units      15 (saturated)
+2, 3       159 units      4
+2, 4       287 units      8
+3, 4       415 units      12
+========== ============== ======================
 
 Track word
 ~~~~~~~~~~
@@ -342,3 +366,22 @@ Resets, their minimum lengths and their effect on the control port are given
 in the interface document. A reset of the ``clk`` domain clears the hit
 history, the stretched image, the previous counts and every valid bit, so the
 first crossing after a reset sees only its own hits.
+
+Changes
+-------
+
+======= =============================================================
+release change
+======= =============================================================
+1.0     first release
+1.1     field D5 of the pT address takes shift 5 in place of 4
+======= =============================================================
+
+At shift 4, D5 steps by 16 phi units and saturates at 240 units (7.5 bins).
+Straightness pattern 3 accepts stations 1 and 4 up to 8 bins on each side of
+the key, so the two stations of a track can be about 16 bins apart, and every
+such track beyond 7.5 bins read the same pT word. At shift 5 the field reaches
+15 bins. D4 and D3 are unchanged, and so are the station partition, the ports
+and the register map. Only the pT table addresses of classes 5 and 6 change
+meaning. The tables are loaded through the control port, and the integration
+notes (:doc:`integration`, pT tables) say what table software must change.

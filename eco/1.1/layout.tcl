@@ -360,7 +360,7 @@ global_route -start_incremental
 hold_untouched 1
 hold_base 1
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_placing_again -skip_cell_moves
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 hold_base 0
@@ -391,7 +391,7 @@ if {[time_layout routed]} {
   global_route -start_incremental
   hold_untouched 1
   hold_base 1
-  repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_placing_again -skip_cell_moves
+  repair_timing -setup -setup_margin 0 -skip_last_gasp
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   detailed_placement
   hold_base 0
