@@ -27,8 +27,8 @@ proc time_layout {stage} {
   set slew [sta::max_slew_violation_count]
   set load [sta::max_capacitance_violation_count]
   set fanout [sta::max_fanout_violation_count]
-  puts [format "ECO %s: setup %.3f ns, hold %.3f ns over every mode and corner, %d slew, %d load, %d fanout" \
-    $stage $setup $hold $slew $load $fanout]
+  puts [format "ECO %s: setup %.3f ns, hold %.3f ns over every mode and corner, %d slew, %d load, %d fanout, %d s into the stage" \
+    $stage $setup $hold $slew $load $fanout [expr {[clock seconds] - $::started}]]
   expr {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN) || $slew + $load + $fanout > 0}
 }
 
@@ -385,6 +385,8 @@ for {set round 1} {$round <= 4} {incr round} {
   check_base_cells "antenna repair"
   reroute_touched
 }
+
+puts "ECO: routed [expr {[clock seconds] - $started}] s into the stage"
 
 # Time the routed patch and repair what it missed
 if {[time_layout routed]} {
