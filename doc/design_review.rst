@@ -184,3 +184,54 @@ Second review
      - The hit inputs are budgeted at a minimum of 0.0 ns and their hold is
        fixed inside the partition for the latest clock tap.
      - Partition budget table; flat hold at the fast corner after routing.
+
+Release review
+--------------
+
+Release 1.0 was read again before release 1.1. These points were fixed in 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - V1
+     - The README named a tag, which a clone of the main branch does not
+       carry.
+     - low
+     - Each release is named by its commit and run in the README's release
+       table. Nothing rests on a tag.
+     - README, release table.
+   * - V2
+     - The documents called the insertion window agreed with chip
+       integration, which it is not.
+     - low
+     - The documents call it the specification's target and window, proposed
+       to chip integration.
+     - Physical plan and integration notes, Clock.
+   * - V3
+     - Four of 30 mutants survived at each level, and only one was named.
+     - medium
+     - Every survivor at both levels is named. Four are caught by new bench
+       cases, eight are argued equivalent, and top mutant 28 stays open.
+     - Run ``mutants_1``.
+   * - V4
+     - The flow's ECO check read the top's hold 39 ps better than sign-off on
+       the same layout, and an ECO repairs by the flow's timer.
+     - medium
+     - The cause was extraction: the router's own extractor loads clock nets
+       differently from sign-off's. The release ECO extracts with OpenROAD
+       and times each mode and corner alone, which agrees with sign-off
+       within 1 ps.
+     - Run ``timing_agreement_1``; run ``release_eco_1``.
+   * - V5
+     - The top's own logic synthesized to 32,392 cells against 17,000
+       planned, with no count by unit to start an area job from.
+     - low
+     - The physical plan gives the synthesized cells and registers of every
+       unit at both levels.
+     - Physical plan, Cells by unit.

@@ -14,6 +14,21 @@ oshakati_tf,setup_slack_ns,1.44685
 oshakati_tf,synth_cells,32392
 oshakati_tf,timed_endpoints,20798
 oshakati_tf,wire_length_um,2.27472e+06
+oshakati_tf_1_1,bench_cycles_per_image,2
+oshakati_tf_1_1,bench_latency_cycles,22
+oshakati_tf_1_1,cell_area_um2,341329
+oshakati_tf_1_1,core_area_um2,5.24093e+06
+oshakati_tf_1_1,die_area_um2,5.33765e+06
+oshakati_tf_1_1,excepted_endpoints,3684
+oshakati_tf_1_1,exceptions,22
+oshakati_tf_1_1,hold_slack_ns,0.051126
+oshakati_tf_1_1,max_delays_ns,62.475
+oshakati_tf_1_1,period_ns,12.475
+oshakati_tf_1_1,power_mw,113.405
+oshakati_tf_1_1,setup_slack_ns,1.44782
+oshakati_tf_1_1,synth_cells,32010
+oshakati_tf_1_1,timed_endpoints,20798
+oshakati_tf_1_1,wire_length_um,2.28097e+06
 seg_finder,bench_cycles_per_image,2
 seg_finder,bench_latency_cycles,22
 seg_finder,cell_area_um2,258575
@@ -23,7 +38,7 @@ seg_finder,excepted_endpoints,0
 seg_finder,exceptions,2
 seg_finder,hold_slack_ns,0.083808
 seg_finder,period_ns,12.475
-seg_finder,power_mw,8.03346
+seg_finder,power_mw,8.03547
 seg_finder,setup_slack_ns,2.38947
 seg_finder,synth_cells,22488
 seg_finder,timed_endpoints,20288
