@@ -48,6 +48,13 @@ endif
 CONFIG = $(PROJECT_DIR)/flow/$(LEVEL)/config.mk
 include $(CONFIG)
 
+# Makes of a level started from this one
+# A level's configuration exports its settings, and a make of another level started from here
+# would inherit those that its own configuration leaves unset: the partition's supply check hook
+# and clock buffer list reached the top's build so. Each such make starts without them.
+CONFIG_VARIABLES := $(shell sed -n 's/^export \([A-Za-z0-9_]*\).*=.*/\1/p' $(CONFIG))
+level_make = env $(CONFIG_VARIABLES:%=-u %) $(MAKE)
+
 RESULTS = $(LEVEL_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 STAMPS = $(LEVEL_BUILD)/stamps
 
@@ -218,8 +225,8 @@ VIEW_MODES = $(basename $(notdir $(wildcard $(PROJECT_DIR)/constraints/$(LEVEL)/
 VIEW_SDC = $(VIEW_MODES:%=$(ABSTRACT)/$(DESIGN_NAME)_%.sdc)
 .PHONY: views level-views
 views:
-	$(MAKE) LEVEL=seg_finder level-views
-	$(MAKE) LEVEL=oshakati_tf level-views
+	$(level_make) LEVEL=seg_finder level-views
+	$(level_make) LEVEL=oshakati_tf level-views
 
 level-views: abstract $(VIEW_SDC)
 
@@ -451,10 +458,10 @@ early: $(RESULTS)/3_place.def
 timed = start=$$(date +%s); $(1); status=$$?; echo "CI $(2): $$(($$(date +%s) - start)) s, exit $$status"; exit $$status
 .PHONY: ci-seg_finder
 ci-seg_finder:
-	@$(call timed,$(MAKE) LEVEL=seg_finder place,placement)
-	@$(call timed,$(MAKE) LEVEL=seg_finder equivalence,equivalence)
-	@$(call timed,$(MAKE) LEVEL=seg_finder equivalence EQUIV_STAGE=1_synth EQUIV_CONTROL_RULE=on EQUIV_NAME=equivalence_synth,equivalence of the synthesized netlist with the control rule)
-	@$(call timed,$(MAKE) LEVEL=seg_finder early,early sign-off)
+	@$(call timed,$(level_make) LEVEL=seg_finder place,placement)
+	@$(call timed,$(level_make) LEVEL=seg_finder equivalence,equivalence)
+	@$(call timed,$(level_make) LEVEL=seg_finder equivalence EQUIV_STAGE=1_synth EQUIV_CONTROL_RULE=on EQUIV_NAME=equivalence_synth,equivalence of the synthesized netlist with the control rule)
+	@$(call timed,$(level_make) LEVEL=seg_finder early,early sign-off)
 
 # Floorplan and scan check of the placed level
 .PHONY: floorplan-check floorplan-check-test
@@ -472,11 +479,12 @@ floorplan-check-test:
 .PHONY: ci ci-function ci-top
 ci: ci-function ci-seg_finder ci-top
 	@$(call timed,$(MAKE) generated && signoff run signoff/seg_finder.toml --only rebuilt --out build/ci/seg_finder_rebuilt,generated sign-off configuration)
-	@$(call timed,$(MAKE) LEVEL=seg_finder floorplan-check,partition floorplan check)
-	@$(call timed,$(MAKE) LEVEL=oshakati_tf floorplan-check,top floorplan check)
+	@$(call timed,$(level_make) LEVEL=seg_finder floorplan-check,partition floorplan check)
+	@$(call timed,$(level_make) LEVEL=oshakati_tf floorplan-check,top floorplan check)
 	@$(call timed,$(MAKE) floorplan-check-test,floorplan check on planted faults)
 	@$(call timed,$(MAKE) table-port-check BENCH_SOURCES=$(RELEASE_SOURCES),table port check)
 	@$(call timed,$(MAKE) table-port-check-test BENCH_SOURCES=$(RELEASE_SOURCES),table port check on a planted fault)
+	@$(call timed,$(level_make) LEVEL=oshakati_tf twostation-check,two-station test on both releases' netlists)
 
 # The function checks run on the sources of release 1.1, the 1.0 sources with its patches.
 ci-function:
@@ -485,8 +493,8 @@ ci-function:
 	@$(call timed,signoff run signoff/seg_finder.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out build/ci/seg_finder,partition function)
 
 ci-top:
-	@$(call timed,$(MAKE) LEVEL=oshakati_tf place,top placement)
-	@$(call timed,$(MAKE) LEVEL=oshakati_tf early,top early sign-off)
+	@$(call timed,$(level_make) LEVEL=oshakati_tf place,top placement)
+	@$(call timed,$(level_make) LEVEL=oshakati_tf early,top early sign-off)
 
 # Whole sign-off of every level
 # Builds both levels to GDS, the partition first since the top reads its views, then the
@@ -499,17 +507,17 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
 .PHONY: signoff signoff-1.0 layouts
 layouts:
-	$(MAKE) LEVEL=seg_finder final
-	$(MAKE) LEVEL=seg_finder abstract
-	$(MAKE) LEVEL=oshakati_tf final
+	$(level_make) LEVEL=seg_finder final
+	$(level_make) LEVEL=seg_finder abstract
+	$(level_make) LEVEL=oshakati_tf final
 	$(MAKE) generated
 
 define whole_signoff
 	@failed=""; \
 	signoff run signoff/seg_finder.toml -D release=$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed seg_finder-signoff"; \
 	signoff run $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed oshakati_tf-signoff"; \
-	$(MAKE) LEVEL=seg_finder checks || failed="$$failed seg_finder-checks"; \
-	$(MAKE) LEVEL=oshakati_tf TOP_VARIANT=$(3) checks || failed="$$failed oshakati_tf-checks"; \
+	$(level_make) LEVEL=seg_finder checks || failed="$$failed seg_finder-checks"; \
+	$(level_make) LEVEL=oshakati_tf TOP_VARIANT=$(3) checks || failed="$$failed oshakati_tf-checks"; \
 	$(MAKE) TOP_VARIANT=$(3) views || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
 	echo "MAKE SIGNOFF PASS: both levels of release $(4) signed off, own checks passed, views built"
@@ -517,7 +525,7 @@ endef
 
 signoff: layouts
 	$(MAKE) release-sources
-	$(MAKE) LEVEL=oshakati_tf release-final release-generated
+	$(level_make) LEVEL=oshakati_tf release-final release-generated
 	$(call whole_signoff,_1_1,signoff/oshakati_tf_1_1.toml,$(RELEASE_NAME),1.1)
 
 signoff-1.0: layouts
