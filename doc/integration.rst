@@ -9,11 +9,32 @@ The behaviour at the ports is in the interface description
 (:doc:`physical_plan`). Figures below come from the whole sign-off runs and
 the flat checks named in ``runs/``, and the README names the commit.
 
+Releases
+--------
+
+============ ======================= ================ =========================================
+release      commit                  run              change
+============ ======================= ================ =========================================
+1.0          ``b21121c``, built at   ``release_1``    first release
+             ``954cfed``
+1.1          ``cb3dc68``             ``release_1_1``  pT field D5 at shift 5 (see pT tables
+                                                      below), by ECO of the routed 1.0 top,
+                                                      with spare gates
+============ ======================= ================ =========================================
+
+Release 1.1 keeps the 1.0 outline, pins, pin order, clock tree and the place of every 1.0
+cell, which sign-off's frozen check holds. Its views replace those of 1.0 one for one, and
+only the timing and power figures of the pT logic move. ``make signoff`` builds and signs
+off 1.1, and ``make signoff-1.0`` rebuilds and signs off 1.0 as released.
+
 Views
 -----
 
-``make views`` builds the hand-off views of both levels from a clean
-checkout, each into ``build/LEVEL/abstract/``.
+``make signoff`` builds the hand-off views of both levels from a clean
+checkout, the partition's into ``build/seg_finder/abstract/`` and the 1.1
+top's into ``build/oshakati_tf/abstract_release_1_1/``. ``make
+TOP_VARIANT=release_1_1 views`` builds them alone once the layouts stand, and
+``make views`` builds the 1.0 top's into ``build/oshakati_tf/abstract/``.
 
 =============================== ============================================
 file                            content

@@ -101,11 +101,13 @@ registers or the outputs. The one other tie cell is in ``u_ctl_rst_sync``.
 Each SRAM and partition instance counts as one cell with the area of its
 Liberty view, as it does in the synthesis totals.
 
-The top of release 1.1, whose pT assignment differs in one limit, synthesizes
+The top of release 1.1, whose pT assignment differs in one shift, synthesizes
 to 32,010 standard cells and the same 4,076 registers. ``u_pt_assign`` has 2,714
 cells there (116 fewer). The large units whose RTL did not change moved by up
 to 1.7% (``u_zone_image`` 4,281, ``u_zone_match`` 12,503), which is the spread
-that synthesis of the flattened top gives on its own.
+that synthesis of the flattened top gives on its own. The 1.1 layout is not
+built from this netlist: it keeps every 1.0 cell and adds the ECO's patch of
+359 cells for the 96 changed registers (run ``release_eco_1``).
 
 Floorplan
 ---------

@@ -4,8 +4,9 @@ Release 1.1 ECO of the routed top
 Run ``release_eco_1`` is the ECO stage of release 1.1 (``make LEVEL=oshakati_tf release-eco
 release-final``) on the routed 1.0 top, which ``make`` rebuilt from committed files with the
 figures of ``release_1`` (sign-off timing of the stage before the patch: setup +1.446 ns, hold
-+0.052 ns, against +1.447 and +0.052 in ``release_1``). The stage ran at commit ``d0ba389`` with
-eight threads.
++0.052 ns, against +1.447 and +0.052 in ``release_1``). The figures below are those of the stage
+inside the release run ``release_1_1`` (commit ``cb3dc68``, eight threads), which equal those of
+the stage's first run at ``d0ba389``.
 
 The change
 ----------
@@ -107,11 +108,13 @@ Afterwards the check found 0 antenna violations and 0 DRC markers.
 Time
 ----
 
-The ECO stage took 213 s at eight threads, most of it in three passes of the sign-off timing
-procedure (three extractions and six timing sessions each). The synthesis of the 1.1 RTL took
-12 s, the netlist comparison 2 s and the final GDS step 21 s. A full build of the top from
-synthesis to GDS takes about 110 s on the same machine, but it would place, clock and route the
-whole top anew, and release 1.0's closure would have to be won again.
+In the release run the ECO stage took 179 s at eight threads. The patch, its placement, the
+repairs and the routes took 7 s of it; the rest went on three passes of the sign-off timing
+procedure (three extractions and six timing sessions each, 51 to 62 s a pass). The synthesis of
+the 1.1 RTL took 12 s, the netlist comparison 2 s and the final step, which merges the GDS, 80 s.
+In the same run the whole 1.0 top took 91 s from synthesis to GDS. The ECO is thus not faster
+than a new build on this machine, but a new build would place, clock and route the whole top
+anew, and the closure of release 1.0 would have to be won again.
 
 Not done
 --------

@@ -38,3 +38,9 @@ flat_timing_2,both,flat,+1.422,0.00,+0.095,-,-,-,a2678f3
 release_1,seg_finder,signoff,+2.389,0.00,+0.084,0,0,258575,954cfed
 release_1,oshakati_tf,signoff,+1.447,0.00,+0.052,0,0,336102,954cfed
 bench_2,both,function,-,-,-,-,-,-,0b2bde9
+timing_agreement_1,oshakati_tf,signoff timing,+1.446,0.00,+0.052,-,-,-,24ade25
+bench_3,both,function,-,-,-,-,-,-,d0ba389
+mutants_1,both,function,-,-,-,-,-,-,0ffdf49
+release_eco_1,oshakati_tf,eco,+1.428,0.00,+0.052,12,0,-,cb3dc68
+release_1_1,seg_finder,signoff,+2.389,0.00,+0.084,0,0,258575,cb3dc68
+release_1_1,oshakati_tf,signoff,+1.427,0.00,+0.052,12,0,341178,cb3dc68
