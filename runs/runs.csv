@@ -44,3 +44,5 @@ mutants_1,both,function,-,-,-,-,-,-,0ffdf49
 release_eco_1,oshakati_tf,eco,+1.428,0.00,+0.052,12,0,-,cb3dc68
 release_1_1,seg_finder,signoff,+2.389,0.00,+0.084,0,0,258575,cb3dc68
 release_1_1,oshakati_tf,signoff,+1.427,0.00,+0.052,12,0,341178,cb3dc68
+release_1_repeat,seg_finder,signoff,+2.389,0.00,+0.084,0,0,258575,cb3dc68
+release_1_repeat,oshakati_tf,signoff,+1.447,0.00,+0.052,0,0,336102,cb3dc68

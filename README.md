@@ -43,7 +43,10 @@ changed nets with every 1.0 cell locked (run `release_eco_1`):
 | nets rerouted | 1,389 (the stage touched 911; the router moves neighbours) |
 
 `make signoff-1.0` rebuilds and signs off release 1.0 as released, from the
-same commit. The documents cite releases by commit and run; no tag is used.
+same commit: in the clone of `release_1_1` it gave SIGNOFF PASS at both levels
+with the figures of `release_1` (run `release_1_repeat`, 34 minutes). The
+documents cite releases by commit and run; no tag is used. CI (`.ci/run` on a
+clean clone of `cb3dc68` with an empty HOME) passed in 926 s.
 
 ## Targets and results
 
