@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Functional patch of a routed layout from a changed netlist
-
-Takes the registers whose logic the equivalence check found to differ between the base's and
-the changed synthesized netlist, and writes the cells that the routed base needs so that these
-registers get the changed netlist's logic. Logic that the layout already holds is taken from
-the layout: a net of the changed netlist whose values over random inputs equal those of a
-layout net is read from that net. The match rests on simulation alone, so the result must be
-proved equal to the changed netlist afterwards.
-"""
+# Functional patch of a routed layout
 
 import argparse
 import hashlib
@@ -328,7 +320,9 @@ def main():
     print(f"Registers whose logic changed: {len(registers)}")
 
     # Index the layout's nets by their values
-    # A net behind buffers has its driver's values; the first driver found that is no buffer wins.
+    # A match rests on simulation alone, so the patched layout must be proved equal to the
+    # changed netlist afterwards. A net behind buffers has its driver's values; the first
+    # driver found that is no buffer wins.
     by_value = {}
     for net in layout.driver:
         source = layout.driver[net]

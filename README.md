@@ -25,7 +25,9 @@ and the project's own checks passed on the same layouts. At the top, sign-off's
 `frozen` check held the layout to the routed 1.0 top (placement, clock tree,
 pins, pin order and outline kept) and `equiv` proved it equal to the
 synthesized 1.1 RTL. `signoff/pending` is empty. Every figure below comes from
-that run unless it names another.
+that run unless it names another. The commits after `cb3dc68` add records and
+documents and shorten the opening comment of the ECO's patch script, which
+then wrote the same patch.
 
 Release 1.1 is made as a block owner would make a change near tape-out. The
 1.0 sources and stages stay as released; the RTL and bench changes are patches
