@@ -428,6 +428,72 @@ $(RELEASE_FINAL) &: $(STAMPS)/$(RELEASE_NAME)_final.sha256
 	$(ORFS) FLOW_VARIANT=$(RELEASE_NAME) do-6_report do-gds
 endif
 
+# Release 1.2
+# A metal-only ECO of the routed 1.1 top, which builds its logic from the spare gates that 1.1
+# placed. The patches in eco/1.2 apply after those of eco/1.1, to a copy of the sources. The
+# layout script starts from the final 1.1 top, and its result is the top's variant release_1_2.
+METAL_NAME = release_1_2
+METAL_DIR = $(PROJECT_DIR)/eco/1.2
+METAL_BUILD = $(PROJECT_DIR)/build/$(METAL_NAME)
+METAL_SOURCES = $(METAL_BUILD)/src
+METAL_STAMPS = $(METAL_BUILD)/stamps
+METAL_PATCHES = $(RELEASE_PATCHES) $(sort $(wildcard $(METAL_DIR)/*.patch))
+METAL_SOURCE_FILES = $(RELEASE_SOURCE_FILES) $(sort $(wildcard $(METAL_DIR)/*.patch))
+
+$(METAL_STAMPS)/sources.sha256: $(METAL_SOURCE_FILES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(METAL_SOURCE_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(METAL_NAME) sources: inputs changed"; fi
+
+# Apply the patches of both releases to a copy of the sources
+# These are the complete sources of release 1.2, which chip integration takes.
+.PHONY: metal-sources
+metal-sources: $(METAL_SOURCES)/.patched
+
+$(METAL_SOURCES)/.patched: $(METAL_STAMPS)/sources.sha256
+	rm -rf $(METAL_SOURCES)
+	mkdir -p $(METAL_SOURCES)
+	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(PROJECT_DIR)/model $(METAL_SOURCES)/
+	for patch in $(METAL_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(METAL_SOURCES) < $$patch || exit 1; done
+	touch $@
+
+ifeq ($(LEVEL),oshakati_tf)
+METAL_NETLIST = $(METAL_BUILD)/synth/$(DESIGN_NAME).v
+METAL_RESULTS = $(LEVEL_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(METAL_NAME)
+METAL_VERILOG := $(patsubst $(PROJECT_DIR)/rtl/%,$(METAL_SOURCES)/rtl/%,$(VERILOG_FILES))
+METAL_SYNTH_INPUTS = $(METAL_SOURCE_FILES) $(wildcard $(PROJECT_DIR)/constraints/$(LEVEL)/*) \
+  $(PROJECT_DIR)/tools/synth.tcl $(CONFIG) $(LEVEL_INPUTS)
+METAL_ECO_INPUTS = $(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.sdc $(METAL_NETLIST) \
+  $(wildcard $(METAL_DIR)/*.tcl) $(PROJECT_DIR)/scripts/spare_nets.py $(PROJECT_DIR)/flow/common/signoff_timing.tcl \
+  $(CONFIG) $(wildcard $(PROJECT_DIR)/constraints/$(LEVEL)/*)
+METAL_FINAL_INPUTS = $(METAL_RESULTS)/6_1_fill.odb $(METAL_RESULTS)/6_1_fill.sdc $(CONFIG)
+$(foreach stage,synth eco final,$(eval $(call stage_hash,$(METAL_NAME)_$(stage),METAL_$(shell echo $(stage) | tr a-z A-Z)_INPUTS)))
+
+# Synthesize the changed RTL
+$(METAL_NETLIST): SYNTH_OUT = $(METAL_BUILD)/synth
+$(METAL_NETLIST): export VERILOG_FILES = $(METAL_VERILOG)
+$(METAL_NETLIST): $(STAMPS)/$(METAL_NAME)_synth.sha256 $(METAL_SOURCES)/.patched
+	$(run_synthesis)
+
+# Connect the spare gates of the final 1.1 top
+METAL_ECO = export ECO_DIR=$(METAL_DIR) ECO_NETLIST=$(METAL_NETLIST) ECO_STEM=5_9_eco \
+  ECO_SPARE_NETS=$(PROJECT_DIR)/scripts/spare_nets.py PYTHON_EXE=$(PYTHON_EXE)
+.PHONY: metal-eco metal-final metal-generated
+metal-eco: $(METAL_RESULTS)/6_1_fill.odb
+metal-final: $(METAL_RESULTS)/6_final.gds
+
+$(METAL_RESULTS)/6_1_fill.odb $(METAL_RESULTS)/6_1_fill.sdc &: $(STAMPS)/$(METAL_NAME)_eco.sha256
+	mkdir -p $(METAL_RESULTS)
+	cp $(RELEASE_RESULTS)/6_final.odb $(METAL_RESULTS)/5_9_base.odb
+	cp $(RELEASE_RESULTS)/6_final.sdc $(METAL_RESULTS)/5_9_base.sdc
+	$(METAL_ECO); $(ORFS) FLOW_VARIANT=$(METAL_NAME) run RUN_SCRIPT=$(METAL_DIR)/layout.tcl RUN_LOG_NAME_STEM=5_9_eco
+
+METAL_FINAL = $(foreach type,gds odb def v sdc,$(METAL_RESULTS)/6_final.$(type))
+$(METAL_FINAL) &: $(STAMPS)/$(METAL_NAME)_final.sha256
+	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(METAL_NAME) do-6_report do-gds
+endif
+
 # Generated sign-off configuration of the partition
 # The committed copies in signoff/ must equal these, which sign-off's rebuilt check holds.
 # The feed points come from the top's floorplan, where its met5 straps cross the partition.
