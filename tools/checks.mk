@@ -16,7 +16,8 @@ CHECK_PARTS = $(DESIGN_NAME) $(if $(IS_TOP),$(PARTITION))
 part_build = $(if $(filter $(DESIGN_NAME),$(1)),$(LEVEL_BUILD),$(PARTITION_BUILD))
 part_stage = $(if $(filter $(DESIGN_NAME),$(1)),$(CHECK_STAGE),$(PARTITION_STAGE))
 part_odb = $(call part_build,$(1))/results/$(PLATFORM)/$(1)/$(if $(filter $(DESIGN_NAME),$(1)),$(VARIANT),base)/$(call part_stage,$(1)).odb
-part_chains = $(call part_build,$(1))/reports/$(PLATFORM)/$(1)/base/scan_chains.txt
+# A metal-only ECO that stitches a register writes its variant's own report of the chains.
+part_chains = $(call part_build,$(1))/reports/$(PLATFORM)/$(1)/$(if $(and $(filter $(DESIGN_NAME),$(1)),$(wildcard $(call part_build,$(1))/reports/$(PLATFORM)/$(1)/$(VARIANT)/scan_chains.txt)),$(VARIANT),base)/scan_chains.txt
 CHECK_NETLISTS = $(CHECK_PARTS:%=$(CHECKS)/%.v)
 
 # Faults planted in each level
