@@ -13,6 +13,9 @@ them (``top_route_8``, signed off in ``top_signoff_3``), and flat timing ran aga
 extracted parasitics (the partition's at ``u_seg1`` to ``u_seg4``), both modes, setup at ss
 with max RC and hold at ff with min RC.
 
+Both levels were extracted with the router's own extractor, and sign-off's extraction reads the
+1.0 top +1.446 ns setup and +0.052 ns hold (``flat_timing_3``).
+
 Port budgets
 ------------
 
