@@ -57,27 +57,33 @@ check-netlists:
 	done
 
 # Parasitics of the layouts at each corner
-# A level's own routed views serve when they are newer than its layout, and are extracted
-# here with the kit's rules otherwise.
+# Each level is extracted as sign-off extracts it, on a DEF of its layout with OpenROAD's
+# extractor, the kit's rules and the kit's via resistance. The router's own extractor, which
+# also writes the routed views, is not used: it read the worst flat setup of release 1.1
+# 0.22 ns worse than sign-off. A level is extracted again when its layout or either script
+# is newer than its files.
 CHECK_CORNERS = slow typ fast
-check-parasitics:
+EXTRACT_SCRIPTS = $(PROJECT_DIR)/scripts/extract_parasitics.tcl $(PROJECT_DIR)/flow/common/signoff_timing.tcl
+check-parasitics: $(if $(IS_TOP),$(SRAM_LEFS))
 	@mkdir -p $(CHECKS)
 	@for part in $(CHECK_PARTS); do \
-	  case $$part in $(DESIGN_NAME)) views=$(ABSTRACT); odb=$(call part_odb,$(DESIGN_NAME));; \
-	    *) views=$(PARTITION_BUILD)/abstract; odb=$(call part_odb,$(PARTITION));; esac; \
+	  case $$part in $(DESIGN_NAME)) odb=$(call part_odb,$(DESIGN_NAME)); \
+	      lefs="$(if $(IS_TOP),$(SRAM_LEFS) $(PARTITION_BUILD)/abstract/$(PARTITION).lef)";; \
+	    *) odb=$(call part_odb,$(PARTITION)); lefs="";; esac; \
 	  test -f $$odb || { echo "FAIL: no layout $$odb"; exit 1; }; \
-	  for corner in $(CHECK_CORNERS); do \
-	    spef=$(CHECKS)/$${part}_$$corner.spef; view=$$views/$${part}_$$corner.spef; \
-	    case $$corner in slow) rc=$(CORNER_RC_slow);; fast) rc=$(CORNER_RC_fast);; *) rc=$(CORNER_RC_typ);; esac; \
-	    if [ -f $$view ] && [ $$view -nt $$odb ]; then \
-	      ln -sf $$view $$spef; \
-	    elif [ -L $$spef ] || [ ! $$spef -nt $$odb ]; then \
-	      echo "Extracting $$part at $$corner"; rm -f $$spef; \
-	      ODB_FILE=$$odb RC_RULES=$(subst %s,$$rc,$(KIT_RC_RULES)) OUT_FILE=$$spef \
-	        $(PNR) $(PROJECT_DIR)/flow/common/extract.tcl > $(CHECKS)/$${part}_$$corner.extract.log 2>&1 \
-	        || { tail -5 $(CHECKS)/$${part}_$$corner.extract.log; exit 1; }; \
-	    fi; \
+	  stale=0; \
+	  for spef in $(CHECK_CORNERS:%=$(CHECKS)/$${part}_%.spef); do \
+	    for input in $$odb $(EXTRACT_SCRIPTS); do \
+	      if [ -L $$spef ] || [ ! $$spef -nt $$input ]; then stale=1; fi; \
+	    done; \
 	  done; \
+	  if [ $$stale -ne 0 ]; then \
+	    echo "Extracting $$part at $(CHECK_CORNERS) as sign-off does"; rm -f $(CHECK_CORNERS:%=$(CHECKS)/$${part}_%.spef); \
+	    ODB_FILE=$$odb WORK_DIR=$(CHECKS)/extract_$$part OUT_PREFIX=$(CHECKS)/$$part \
+	      TECH_LEF=$(KIT_TECH_LEF) SC_LEF=$(KIT_CELL_LEF) ADDITIONAL_LEFS="$$lefs" \
+	      $(PNR) $(PROJECT_DIR)/scripts/extract_parasitics.tcl > $(CHECKS)/$${part}.extract.log 2>&1 \
+	      || { tail -5 $(CHECKS)/$${part}.extract.log; exit 1; }; \
+	  fi; \
 	done
 
 # Chains traced through the netlists
