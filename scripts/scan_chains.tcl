@@ -21,6 +21,26 @@ proc is_inverter {inst} {
   regexp {__(inv|clkinv)_} [[$inst getMaster] getName]
 }
 
+# Flop behind a scan select
+# A flop without a scan input, stitched by a later ECO, takes its shift data through a mux2
+# in front of its D pin, the chain on A1. Returns that flop, or nothing.
+proc scan_select {iterm} {
+  set inst [$iterm getInst]
+  if {![string match *__mux2_* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A1"} {
+    return ""
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL"} {
+    return ""
+  }
+  foreach load [$output getITerms] {
+    if {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] isSequential]} {
+      return [$load getInst]
+    }
+  }
+  return ""
+}
+
 # Find the shift inputs and scan outputs that a net reaches through repeaters
 # Each is returned as {kind object inversions}, kind being flop or port.
 proc scan_loads {net} {
@@ -46,6 +66,8 @@ proc scan_loads {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend loads [list flop $inst $inversions]
+      } elseif {[scan_select $iterm] ne ""} {
+        lappend loads [list flop [scan_select $iterm] $inversions]
       } elseif {[is_repeater $inst]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

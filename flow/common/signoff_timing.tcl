@@ -19,6 +19,10 @@ namespace eval signoff_timing {
   variable extractor [expr {[info exists ::env(EXTRACT_EXE)] ? $::env(EXTRACT_EXE) : "openroad"}]
   variable threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 
+  # Commands that each timing session runs after its own reports, with $reports naming the
+  # session's report stem
+  variable probes ""
+
   variable work ""
   variable constraints ""
   variable layout ""
@@ -149,6 +153,7 @@ proc signoff_timing::time_mode {mode corner} {
   variable layout
   variable parasitics
   variable slacks
+  variable probes
   if {[dict exists $slacks $mode $corner]} {
     return [dict get $slacks $mode $corner]
   }
@@ -174,7 +179,10 @@ proc signoff_timing::time_mode {mode corner} {
     [list read_spef $spef] \
     {puts [format "SLACK setup %.6f hold %.6f" [worst_slack -max] [worst_slack -min]]} \
     [list report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 4 > $reports.setup.rpt] \
-    [list report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 4 > $reports.hold.rpt]] \n]
+    [list report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 4 > $reports.hold.rpt] \
+    [list set reports $reports] \
+    [list set mode $mode] \
+    $probes] \n]
   set text [run [info nameofexecutable] time_${mode}_$corner $body]
   if {![regexp {SLACK setup (\S+) hold (\S+)} $text -> setup hold]} {
     error "no slack from the session of $mode at $corner"
