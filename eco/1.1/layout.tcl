@@ -454,3 +454,10 @@ set failing [time_layout after]
 set antennas [check_antennas]
 drt::check_drc -output_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_after.drc
 puts [format "ECO after: %d antenna violations, stage took %d s" $antennas [expr {[clock seconds] - $started}]]
+
+# Stop on a failing result
+# The database is written before this count, as it always was, so a failing one is taken away.
+if {$failing || $antennas} {
+  file delete $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.sdc
+  error "ECO: the patched layout fails (timing [expr {$failing ? "misses" : "met"}], $antennas antenna violations)"
+}
