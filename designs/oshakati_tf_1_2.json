@@ -73,7 +73,8 @@
       "+test=twostation",
       "+test=reset +verilator+rand+reset+1",
       "+test=transfer +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=registers +verilator+rand+reset+2 +verilator+seed+3"
+      "+test=registers +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=tracks +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -202,8 +202,48 @@ a pair's largest one (specification, pT assignment), are never read.
 A write that meets a trigger read of the same word is held, so each track
 reads a whole old or a whole new word (interface description, Requests that
 meet). The reload takes one access per word, and tracks sent while it runs
-can read old words at some addresses and new ones at others. Discard the
-tracks of that time, or reload while the trigger is not in use.
+can read old words at some addresses and new ones at others. On releases 1.0
+and 1.1, discard the tracks of that time, or reload while the trigger is not
+in use. From release 1.2 the block withholds them for you, as described
+below.
+
+Table reload
+------------
+
+From release 1.2, ``CONTROL`` bit 8 (``TRACKS_OFF``) sends every track load
+empty while it is 1. ``trk_first`` still marks each load. Reload a table as
+follows:
+
+1. Read ``INFO``. ``REVISION`` (bits 11:8) must be 1 or more, or the part
+   has no ``TRACKS_OFF``.
+2. Read ``CONTROL``, and write it back with bit 8 set.
+3. Write the table words.
+4. Read ``CONTROL``, and write it back with bit 8 clear.
+
+Once the write of step 2 is acknowledged, no track load sends tracks, and once
+that of step 4 is acknowledged, every load does. The specification
+(Configuration changes) states what the loads of the accesses themselves send.
+
+Write ``CONTROL`` only by read-modify-write while bit 8 is set. Every write of
+the register sets all its fields, so a recovery from a dead reference station
+written as a whole word with bit 8 at 0 would send the tracks of the
+half-loaded tables.
+
+A reset of the ``clk`` domain alone (``rst_n``) clears bit 8, and tracks from
+the half-loaded tables are then sent from the first crossing after the reset,
+while the reload on the ``ctl_clk`` side goes on. If ``rst_n`` can be asserted
+without ``ctl_rst_n`` in your system, set bit 8 again after every such reset
+and check that it reads back as 1, and discard the tracks sent between the
+reset and that write. A reset of the ``ctl_clk`` domain alone (``ctl_rst_n``)
+leaves bit 8 as it is. Bit 8
+resets to 0, so table software written for release 1.1 gets tracks from 1.2 as
+before.
+
+``REVISION`` reads 0 on both release 1.0 and release 1.1, so a part that
+reads 0 cannot be told apart by register. The two differ in the pT table words
+of classes 5 and 6 (see pT tables above), so your software must learn from
+the system which of the two it talks to. On such a part, bit 8 of ``CONTROL``
+has no effect and reads 0.
 
 SRAM figures
 ------------

@@ -103,7 +103,7 @@ address         name                 contents
 0x0002          MIN_LAYERS           minimum layer count of a segment
 0x0003          STRAIGHT_EN          straightness-pattern enables
 0x0004          STATUS               station marker mismatch
-0x0005          INFO                 pattern counts
+0x0005          INFO                 pattern counts and revision
 0x1000 + 0x100  coordinate table N   256 words of 32 bits, station N = 1 to 4
 x (N - 1)
 0x2000 + 0x400  pT table K           1024 words of 8 bits, slot K = 0 to 2,
@@ -121,6 +121,9 @@ register     bits   type  reset  description
 CONTROL      1:0    RW    0      reference station minus 1
 CONTROL      7:4    RW    0      station mask, bit N-1 removes station N's
                                  segments
+CONTROL      8      RW    0      TRACKS_OFF: every track load sends its
+                                 three slots empty while 1 (specification,
+                                 Withheld tracks)
 PATTERN_EN   B-1:0  RW    all 1  bend pattern p takes part when bit p is 1
                                  (B = BEND_PATTERNS)
 MIN_LAYERS   2:0    RW    4      least layer count of a segment
@@ -132,6 +135,8 @@ STATUS       3:0    W1C   0      bit N-1 set when station N's marker has
                                  wins
 INFO         3:0    RO           BEND_PATTERNS
 INFO         7:4    RO           STRAIGHT_PATTERNS
+INFO         11:8   RO           REVISION: count of metal-only changes, 1 in
+                                 release 1.2 and 0 in releases 1.0 and 1.1
 ============ ====== ===== ====== =============================================
 
 Bits not listed read as 0 and ignore writes. A table read returns the whole
@@ -202,6 +207,12 @@ reset of the ``clk`` domain also ends the wait when the dead reference is not
 station 1, because it returns the reference to station 1 and clears the
 segments. When station 1 is the dead one, write CONTROL after the reset.
 
+The recovery write, like every write of CONTROL, also sets TRACKS_OFF (bit 8),
+so write that bit as you want it. While a table reload may be under way, read
+CONTROL first and change only the reference station and the mask, because a
+whole-word write with bit 8 at 0 sends the tracks of the half-loaded tables. A
+reset of the ``clk`` domain clears bit 8 with the other fields.
+
 Requests that meet
 ------------------
 
@@ -243,6 +254,10 @@ Configuration write during a crossing
     every capture must use one value, write these two settings only while
     the markers are aligned. STRAIGHT_EN and CONTROL reach a capture whole,
     whatever the offset.
+
+    TRACKS_OFF (CONTROL bit 8) is not copied at edge 9. Each track load reads
+    it, and a write that meets a load gives the outcome that the
+    specification states under Configuration changes.
 
 Control access while a domain is in reset
     The block accepts no request while ``ctl_rst_n`` or ``rst_n`` holds its

@@ -11,7 +11,7 @@ transverse momentum (pT) and sends them north. The main clock ``clk`` runs at
 specified in the interface document (:doc:`interface`), the floorplan, clock
 and power in the physical plan (:doc:`physical_plan`).
 
-This document defines the function of release 1.1 exactly enough to build the
+This document defines the function of release 1.2 exactly enough to build the
 reference model from it. Every rule below is one that the testbench checks.
 
 Parameters
@@ -321,6 +321,26 @@ bits    field
 Slot j occupies ``trk_data[32j+31:32j]`` and ``trk_valid[j]``. An empty or
 invalid slot is sent as 0.
 
+Withheld tracks
+~~~~~~~~~~~~~~~
+
+When ``TRACKS_OFF`` (``CONTROL`` bit 8) is 1 at the edge that loads a
+crossing's tracks (edge 22), all three slots of that load are sent empty:
+``trk_valid`` is 0 and every bit of ``trk_data`` is 0, the pT byte included.
+``trk_first`` is sent as for any other load. The top reads ``TRACKS_OFF`` at
+the load and does not copy it at edge 9 like the rest of ``CONTROL``, so one
+load uses one value for all three slots. Capture, coordinate conversion, track
+finding and the pT table reads go on as usual, and the first load after
+``TRACKS_OFF`` returns to 0 sends its tracks.
+
+``TRACKS_OFF`` is a settings register of the ``clk`` domain. It is written
+together with the other fields of ``CONTROL`` by every write of that register,
+and a reset of the ``clk`` domain (``rst_n``) clears it, so tracks are sent from
+the first crossing after such a reset, even while a table reload on the
+``ctl_clk`` side goes on. A reset of the ``ctl_clk`` domain alone
+(``ctl_rst_n``) leaves it as it is. Its reset value is 0, so software that does
+not know the bit still gets tracks.
+
 Top timing
 ~~~~~~~~~~
 
@@ -359,6 +379,18 @@ more after that edge. When the station markers are offset, one capture can
 combine stations that found their segments under different values, as the
 interface document describes under Configuration write during a crossing.
 
+A write of ``TRACKS_OFF`` is in use 0 ``clk`` cycles after its acknowledge:
+every load at a ``clk`` edge after the ``ctl_clk`` edge at which ``ctl_ack``
+rises uses the new value. Every load at a ``clk`` edge before the ``ctl_clk`` edge
+that samples the write's ``ctl_req`` uses the old value. The loads between these
+two edges can use either value, but each of them is whole (all three slots sent
+or all three empty), and once a load has used the new value, every later load
+does. The window follows from the control crossing: the ``clk`` side writes
+``CONTROL`` at the edge at which it raises its acknowledge, and that acknowledge
+passes a two-flip-flop synchronizer and the port's own register on ``ctl_clk``
+before ``ctl_ack`` rises. At the nominal clocks the write is therefore made at
+least two ``ctl_clk`` cycles, about 8 ``clk`` cycles, before the acknowledge.
+
 Reset
 -----
 
@@ -375,6 +407,8 @@ release change
 ======= =============================================================
 1.0     first release
 1.1     field D5 of the pT address takes shift 5 in place of 4
+1.2     ``CONTROL`` bit 8 (``TRACKS_OFF``) withholds the tracks of a
+        load, and ``INFO`` bits 11:8 (``REVISION``) read 1
 ======= =============================================================
 
 At shift 4, D5 steps by 16 phi units and saturates at 240 units (7.5 bins).
@@ -385,3 +419,12 @@ such track beyond 7.5 bins read the same pT word. At shift 5 the field reaches
 and the register map. Only the pT table addresses of classes 5 and 6 change
 meaning. The tables are loaded through the control port, and the integration
 notes (:doc:`integration`, pT tables) say what table software must change.
+
+Release 1.2 answers the advice of the 1.1 integration notes to discard the
+tracks sent while the pT tables are reloaded. The block can now withhold them
+itself (Withheld tracks above), and table software must be able to tell which
+release it talks to, so ``INFO`` carries ``REVISION``. Releases 1.0 and 1.1
+read 0 in those bits, so a part that reads 0 cannot be told apart by register.
+Each later metal-only change counts ``REVISION`` up by one. ``TRACKS_OFF``
+resets to 0, so software written for 1.1 still gets tracks. The station
+partition, the ports and the rest of the register map are unchanged.
