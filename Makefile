@@ -488,6 +488,24 @@ $(METAL_RESULTS)/6_1_fill.odb $(METAL_RESULTS)/6_1_fill.sdc &: $(STAMPS)/$(METAL
 	cp $(RELEASE_RESULTS)/6_final.sdc $(METAL_RESULTS)/5_9_base.sdc
 	$(METAL_ECO); $(ORFS) FLOW_VARIANT=$(METAL_NAME) run RUN_SCRIPT=$(METAL_DIR)/layout.tcl RUN_LOG_NAME_STEM=5_9_eco
 
+# The stage on a result that it must refuse
+# Asked to keep 2 ns of setup slack, which the 1.1 top does not have, the stage must stop with a
+# failure and write no database.
+METAL_TEST_RESULTS = $(LEVEL_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(METAL_NAME)_test
+.PHONY: metal-eco-test
+metal-eco-test: $(METAL_RESULTS)/6_1_fill.odb
+	@rm -rf $(METAL_TEST_RESULTS)
+	@mkdir -p $(METAL_TEST_RESULTS)
+	@cp $(RELEASE_RESULTS)/6_final.odb $(METAL_TEST_RESULTS)/5_9_base.odb
+	@cp $(RELEASE_RESULTS)/6_final.sdc $(METAL_TEST_RESULTS)/5_9_base.sdc
+	@echo "Running the release 1.2 stage with a setup margin of 2 ns"
+	@if ($(METAL_ECO) ECO_SETUP_MARGIN=2; $(ORFS) FLOW_VARIANT=$(METAL_NAME)_test run RUN_SCRIPT=$(METAL_DIR)/layout.tcl \
+	    RUN_LOG_NAME_STEM=5_9_eco > $(METAL_TEST_RESULTS)/stage.log 2>&1); then \
+	  echo "FAIL: the stage passed a result without the margin"; exit 1; fi
+	@grep 'ECO: the patched layout fails' $(METAL_TEST_RESULTS)/stage.log
+	@if [ -f $(METAL_TEST_RESULTS)/6_1_fill.odb ]; then echo "FAIL: the stage wrote a failing database"; exit 1; fi
+	@echo "PASS: the stage stopped on a result without the margin and wrote no database"
+
 # Frozen table of the sign-off configuration
 # The committed copy must equal this one, which sign-off's rebuilt check holds. base_layers holds
 # every cell, fill included, and each layer below mcon; a layer named under layers keeps its wires
@@ -513,6 +531,37 @@ METAL_FINAL = $(foreach type,gds odb def v sdc,$(METAL_RESULTS)/6_final.$(type))
 $(METAL_FINAL) &: $(STAMPS)/$(METAL_NAME)_final.sha256
 	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(METAL_NAME) do-6_report do-gds
+
+# TRACKS_OFF tests of release 1.2 on the netlists of both releases
+# They must fail on the routed 1.1 top, which ignores CONTROL bit 8 and reads REVISION 0, and
+# pass on the synthesized and the routed 1.2 top. The routed netlists are read as they stand, so
+# the check never starts a layout stage, and a missing one fails it.
+TRACKS_OFF_TESTS = tracks_registers tracks_off tracks_timing tracks_reset
+TRACKS_OFF_CHECK = $(METAL_BUILD)/tracks_off
+.PHONY: tracks-off-check
+tracks-off-check: $(METAL_NETLIST) $(METAL_SOURCES)/.patched
+	@mkdir -p $(TRACKS_OFF_CHECK)
+	@echo "Running the TRACKS_OFF tests on the routed 1.1 top and the synthesized and routed 1.2 top"
+	@failed=""; \
+	for netlist in release_1_1:$(RELEASE_RESULTS)/6_final.v synth_1_2:$(METAL_NETLIST) release_1_2:$(METAL_RESULTS)/6_final.v; do \
+	  name=$${netlist%%:*}; file=$${netlist#*:}; \
+	  if [ ! -f $$file ]; then echo "$$name: no netlist $$file"; failed="$$failed $$name"; continue; fi; \
+	  for test in $(TRACKS_OFF_TESTS); do \
+	    log=$(TRACKS_OFF_CHECK)/$${name}_$$test.log; \
+	    $(call netlist_bench,$(METAL_SOURCES),$$file,+test=$$test +period_ns=12.475,$$log); status=$$?; \
+	    echo "$$name $$test: $$(grep -h '^BENCH' $$log || echo 'no verdict'), exit $$status"; \
+	    if [ $$name = release_1_1 ]; then \
+	      grep -m2 -E 'ERROR .*(TRACKS_OFF|REVISION|bit 8)' $$log | cut -c1-160; \
+	      grep -q '^BENCH FAIL' $$log && grep -q -E 'ERROR .*(TRACKS_OFF|REVISION|bit 8)' $$log \
+	        || failed="$$failed $$name:$$test"; \
+	    else \
+	      [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log \
+	        || failed="$$failed $$name:$$test"; \
+	    fi; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "TRACKS OFF CHECK FAIL:$$failed"; exit 1; fi; \
+	echo "TRACKS OFF CHECK PASS: the tests fail on the routed 1.1 top and pass on the synthesized and routed 1.2 top"
 endif
 
 # Generated sign-off configuration of the partition
@@ -569,14 +618,15 @@ ci: ci-function ci-seg_finder ci-top
 	@$(call timed,$(level_make) LEVEL=seg_finder floorplan-check,partition floorplan check)
 	@$(call timed,$(level_make) LEVEL=oshakati_tf floorplan-check,top floorplan check)
 	@$(call timed,$(MAKE) floorplan-check-test,floorplan check on planted faults)
-	@$(call timed,$(MAKE) table-port-check BENCH_SOURCES=$(RELEASE_SOURCES),table port check)
-	@$(call timed,$(MAKE) table-port-check-test BENCH_SOURCES=$(RELEASE_SOURCES),table port check on a planted fault)
+	@$(call timed,$(MAKE) table-port-check BENCH_SOURCES=$(METAL_SOURCES),table port check)
+	@$(call timed,$(MAKE) table-port-check-test BENCH_SOURCES=$(METAL_SOURCES),table port check on a planted fault)
 	@$(call timed,$(level_make) LEVEL=oshakati_tf twostation-check,two-station test on both releases' netlists)
 
-# The function checks run on the sources of release 1.1, the 1.0 sources with its patches.
+# The function checks run on the sources of release 1.2, the 1.0 sources with the patches of
+# 1.1 and 1.2.
 ci-function:
-	@$(call timed,$(MAKE) release-sources,release sources)
-	@$(call timed,signoff run signoff/oshakati_tf_1_1.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out build/ci/oshakati_tf_1_1,top function)
+	@$(call timed,$(MAKE) release-sources metal-sources,release sources)
+	@$(call timed,signoff run signoff/oshakati_tf_1_2.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out build/ci/oshakati_tf_1_2,top function)
 	@$(call timed,signoff run signoff/seg_finder.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out build/ci/seg_finder,partition function)
 
 ci-top:

@@ -235,3 +235,127 @@ Release 1.0 was read again before release 1.1. These points were fixed in 1.1.
      - The physical plan gives the synthesized cells and registers of every
        unit at both levels.
      - Physical plan, Cells by unit.
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan's part on release 1.2, a metal-only ECO of the 1.1 top, was reviewed
+once by one reviewer who had only the requirements and the plan. These
+findings were fixed in the plan before the change was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - A new flop stitched into the nearest chain could follow a ``ctl_clk``
+       flop of the control port. In shift both clocks run from their own
+       pins, and the ``clk`` tree is several ns longer than the ``ctl_clk``
+       tree, so the new flop would capture the next bit and the chain would
+       lose one. No spare can delay a clock by several ns.
+     - high
+     - The register is stitched only into a ``clk`` chain, between two
+       settings registers on the settings clock gate, with its clock pin on
+       the net that clocks them. That chain holds at most 399 flops before.
+     - Own scan shift check through all 72 chains on the 1.2 layout;
+       shift hold at ff on both new scan arcs. Run ``release_eco_2``.
+   * - E2
+     - The plan's memory section put no logic between the pT table and the
+       track register, so masking the valid alone would leave the pT byte of
+       an empty slot as read, and ``equiv`` would fail.
+     - high
+     - The released RTL already clears the pT byte with one gate after the
+       table data. Masking the valid clears every field, the pT byte through
+       that gate.
+     - Bench: every bit of every slot 0 on loads with TRACKS_OFF set. Half
+       cycle slack of the pT clearing gates before and after, run
+       ``release_eco_2``.
+   * - E3
+     - Read-back bit 8 of CONTROL is constant 0 in 1.1, so a written
+       TRACKS_OFF would read 0, and a read-modify-write recovery would turn
+       tracks back on in the middle of a table reload.
+     - high
+     - Read-back bit 8 is the old term, or CONTROL's select with TRACKS_OFF,
+       or INFO's select for REVISION bit 0. It enters on the register side
+       of the read-back logic, not the table side.
+     - Bench: write and read of bit 8, read-modify-write of CONTROL during a
+       reload, INFO read. Half-cycle slack of read-back bit 8, run
+       ``release_eco_2``.
+   * - E4
+     - The plan moved the sources to the latest release and rebuilt 1.0 from
+       reverse patches. Any drift in a reverse patch changes the base that
+       both frozen checks compare against.
+     - high
+     - The sources stay at 1.0. The 1.2 change is a patch in ``eco/1.2``
+       applied after ``eco/1.1``, and ``make metal-sources`` writes the
+       complete 1.2 sources.
+     - ``make signoff-1.0`` and ``make signoff-1.1`` reproduce
+       ``release_1`` and ``release_1_1``.
+   * - E5
+     - A reset of ``clk`` alone during a table reload clears TRACKS_OFF, so
+       tracks from half-loaded tables go out from the first crossing after
+       it.
+     - low
+     - The specification states it. The integration notes tell table
+       software to set bit 8 again after such a reset. The reset value stays
+       0 for 1.1 software.
+     - Bench: ``rst_n`` alone with TRACKS_OFF set, tracks flow after it.
+   * - E6
+     - REVISION reads 0 on both 1.0 and 1.1, which differ in the meaning of
+       pT classes 5 and 6.
+     - low
+     - The integration notes say that a part reading 0 cannot be told apart
+       by register.
+     - None, documentation only.
+   * - E7
+     - The plan's pipeline table put the track load at edge 21, the
+       specification at edge 22.
+     - low
+     - The change names the specification's load edge.
+     - Bench samples at the specification's edge.
+
+Release review of 1.1
+---------------------
+
+Release 1.1 was read again before release 1.2. These points were fixed in 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - W1
+     - The flat timing check extracted with the router's own rules reader,
+       which read the worst flat path of 1.1 0.22 ns worse than sign-off.
+     - medium
+     - The flat check extracts each level as sign-off does. 1.0, 1.1 and
+       1.2 are timed flat with it, beside the old figures.
+     - Run ``flat_timing_3``.
+   * - W2
+     - The 1.1 ECO stage worked out whether its result failed and then
+       ended without using it.
+     - medium
+     - The 1.1 and 1.2 stages stop with a failure on a failing result and
+       leave no database.
+     - ``make LEVEL=oshakati_tf metal-eco-test``; run ``release_eco_2``.
+   * - W3
+     - Four equivalence claims for partition mutants rested on a lockstep
+       simulation that was not kept in the project.
+     - medium
+     - See run ``mutants_2``.
+     - Run ``mutants_2``.
+   * - W4
+     - Top mutant 28 still survived, and its case had been searched for, not
+       built.
+     - low
+     - See run ``mutants_2``.
+     - Run ``mutants_2``.

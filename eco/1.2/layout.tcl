@@ -56,6 +56,8 @@ add_probe readback_8 setup "" "[$readback getName]/D"
 set signoff_timing::probes $probes
 
 # Time every mode and corner as sign-off does, and tell whether anything fails
+# ECO_SETUP_MARGIN is the setup slack that the result must keep, 0 unless given.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 proc time_layout {stage} {
   signoff_timing::start $::env(RESULTS_DIR)/$::env(ECO_STEM)_$stage [file dirname $::env(LEVEL_SDC)]
   signoff_timing::extract
@@ -74,7 +76,7 @@ proc time_layout {stage} {
   set hold [signoff_timing::worst_of_all hold]
   puts [format "ECO %s: setup %.3f ns, hold %.3f ns over every mode and corner, %d s into the stage" \
     $stage $setup $hold [expr {[clock seconds] - $::started}]]
-  expr {$setup < 0 || $hold < 0}
+  expr {$setup < $::setup_margin || $hold < 0}
 }
 time_layout before
 
