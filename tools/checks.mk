@@ -61,7 +61,8 @@ check-netlists:
 # extractor, the kit's rules and the kit's via resistance. The router's own extractor, which
 # also writes the routed views, is not used: it read the worst flat setup of release 1.1
 # 0.22 ns worse than sign-off. A level is extracted again when its layout or either script
-# is newer than its files.
+# is newer than its files, or when its extraction folder is missing, as in a folder that the
+# router's extractor filled.
 CHECK_CORNERS = slow typ fast
 EXTRACT_SCRIPTS = $(PROJECT_DIR)/scripts/extract_parasitics.tcl $(PROJECT_DIR)/flow/common/signoff_timing.tcl
 check-parasitics: $(if $(IS_TOP),$(SRAM_LEFS))
@@ -71,7 +72,7 @@ check-parasitics: $(if $(IS_TOP),$(SRAM_LEFS))
 	      lefs="$(if $(IS_TOP),$(SRAM_LEFS) $(PARTITION_BUILD)/abstract/$(PARTITION).lef)";; \
 	    *) odb=$(call part_odb,$(PARTITION)); lefs="";; esac; \
 	  test -f $$odb || { echo "FAIL: no layout $$odb"; exit 1; }; \
-	  stale=0; \
+	  stale=0; [ -d $(CHECKS)/extract_$$part ] || stale=1; \
 	  for spef in $(CHECK_CORNERS:%=$(CHECKS)/$${part}_%.spef); do \
 	    for input in $$odb $(EXTRACT_SCRIPTS); do \
 	      if [ -L $$spef ] || [ ! $$spef -nt $$input ]; then stale=1; fi; \
