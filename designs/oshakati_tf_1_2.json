@@ -65,7 +65,7 @@
     "plusargs": [
       "+test=workload",
       "+test=sweep",
-      "+test=review",
+      "+test=cases",
       "+test=classes",
       "+test=collide",
       "+test=config",

@@ -217,8 +217,9 @@ Release 1.0 was read again before release 1.1. These points were fixed in 1.1.
      - Four of 30 mutants survived at each level, and only one was named.
      - medium
      - Every survivor at both levels is named. Four are caught by new bench
-       cases, eight are argued equivalent, and top mutant 28 stays open.
-     - Run ``mutants_1``.
+       cases and eight are argued equivalent. The partition's four are run in
+       lockstep, and top mutant 28 is caught by a run of the 1.2 bench.
+     - Runs ``mutants_1`` and ``mutants_2``.
    * - V4
      - The flow's ECO check read the top's hold 39 ps better than sign-off on
        the same layout, and an ECO repairs by the flow's timer.
@@ -351,11 +352,18 @@ Release 1.1 was read again before release 1.2. These points were fixed in 1.2.
      - Four equivalence claims for partition mutants rested on a lockstep
        simulation that was not kept in the project.
      - medium
-     - See run ``mutants_2``.
-     - Run ``mutants_2``.
+     - The lockstep is kept: each mutant is edited into the RTL by script and
+       run beside the unchanged partition. No output differs for mutants 10,
+       90, 93 and 96; mutants 11 and 21 differ, as does 96 with one-cycle
+       resets.
+     - ``make mutant-lockstep`` and ``make mutant-lockstep-test``; run
+       ``mutants_2``.
    * - W4
      - Top mutant 28 still survived, and its case had been searched for, not
        built.
      - low
-     - See run ``mutants_2``.
-     - Run ``mutants_2``.
+     - A case built from the bend-pattern table puts equal ranks in slot 1
+       and in each of slots 2 to 7 of group 7 of station 2. The mutant sits
+       in the comparator against slot 3, not slots 2, 4, 6 or 7 as first
+       argued.
+     - Bench run ``cases`` (review and ranks); run ``mutants_2``.

@@ -377,3 +377,31 @@ they are.
 The spares are on no scan chain. A spare flip-flop that takes on a function
 is therefore not tested by scan, and a change that needs it on a chain must
 stitch it in by metal as well.
+
+Spares used by release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 took 12 spares for TRACKS_OFF, its scan select, its write and the
+read-back of bit 8 (run ``release_eco_2``). Its flip-flop is stitched into the
+chain of ``scan_in[65]`` through a spare ``mux2``, so it is tested by scan.
+448 spares are left, in the following clusters. Every cluster not listed keeps
+all 23 cells.
+
+============ ================================================= ===============
+cluster      cells taken                                       cells left
+============ ================================================= ===============
+control_3    ``dfxtp_2``, ``mux2_2``, ``a22oi_2``, ``o21ai_2``,  17: ``inv_2`` x2,
+             ``inv_2`` x2                                      ``dfxtp_2`` x1,
+                                                               ``mux2_2`` x1,
+                                                               ``o21ai_2`` x1,
+                                                               no ``a22oi_2``
+control_2    ``a22oi_2``, ``inv_2``                            21, no ``a22oi_2``
+zone_7       ``buf_4``                                         22
+track_1      ``nor2_2``                                        22
+track_2      ``nor2_2`` x2                                     21, ``nor2_2`` x1
+============ ================================================= ===============
+
+The control clusters 2 and 3 have no ``a22oi_2`` left, and control_3 one
+``dfxtp_2``. A later change that needs a new register among the control
+registers takes the ``dfxtp_2`` of control_0, control_1 or control_2, or the
+last one of control_3.

@@ -107,17 +107,17 @@ value. Every run passes with this mutant, the config run included, which writes 
 during traffic.
 
 The partition mutants 10, 90, 93 and 96 were also simulated against the unchanged partition in
-lockstep, both fed the same random traffic: crossings of random muons and single hits, markers
-with gaps of zero to three cycles, markers held or repeated, settings changed every hundred
-cycles on average, and resets every thousand cycles on average. Two seeds of 400,000 cycles
-each, with about 180,000 segments and 350 to 420 resets, gave no differing cycle for any of the
-four when every reset lasted at least two cycles. With one-cycle resets, mutant 96 differs. The
-same harness showed mutants 0, 11 and 21 differing within 50,000 cycles. The harness is not kept
-in the project. Sign-off's proof log reports mutants 10, 90 and 93 as not equivalent in its
-first frame and mutant 96 in frame 9, so they stay survivors in its count. Unlike that proof,
-the lockstep run holds every reset for at least two cycles and compares the outputs only after
-the first reset, and it was not repeated for the top's mutants 2, 18, 96 and 104, which rest on
-the arguments above and on the ten runs passing with each of them.
+lockstep, both fed the same random traffic: crossings of random muons and single hits, markers with
+gaps of zero to three cycles, markers held or repeated, settings changed every hundred cycles on
+average, and resets every thousand cycles on average. Two seeds of 400,000 cycles each, with about
+180,000 segments and 350 to 420 resets, gave no differing cycle for any of the four when every
+reset lasted at least two cycles. With one-cycle resets, mutant 96 differs. The same harness showed
+mutants 0, 11 and 21 differing within 50,000 cycles. The harness was not kept then. It is kept now
+as ``make mutant-lockstep``, which run ``mutants_2`` repeated. Sign-off's proof log reports mutants
+10, 90 and 93 as not equivalent in its first frame and mutant 96 in frame 9, so they stay survivors
+in its count. Unlike that proof, the lockstep run holds every reset for at least two cycles and
+compares the outputs only after the first reset, and it was not repeated for the top's mutants 2,
+18, 96 and 104, which rest on the arguments above and on the ten runs passing with each of them.
 
 Top mutant 28 left
 ------------------
@@ -128,6 +128,10 @@ count and pattern. The last-group case puts segments in slots 1, 3 and 5 and sti
 the mutant, so the comparator meets slot 2, 4, 6 or 7. A case needs two segments of equal rank
 in slot 1 and in that slot, with a lower rank between them so that the ghost cancellation keeps
 both, and no such image was found in the time of this run.
+
+Run ``mutants_2`` shows the comparator to be the one against slot 3. The last-group case swaps
+the two segments at the partition, but their tracks lie in different phi bins and never choose
+between them, so the case cannot show the order. Its new run catches the mutant.
 
 Results
 -------

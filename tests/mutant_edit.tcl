@@ -1,0 +1,80 @@
+# Partition mutant from the RTL
+
+lassign $argv number rtl_dir out_dir
+if {$number eq "" || $out_dir eq ""} {
+  puts "MUTANT EDIT FAIL: usage mutant_edit.tcl NUMBER RTL_DIR OUT_DIR"
+  exit 1
+}
+
+# Edits by sign-off's mutant number: file, line, text on that line, text that replaces it
+# Each follows the change that sign-off's mutants report gives for the number. Where a change
+# is inside a generate loop, a condition on the loop indices limits it to the named key and
+# pattern.
+set edits {
+  10 {pattern_match.sv 160 {.enable(upper_half | ~rst_n),} {.enable(upper_half | rst_n),}}
+  90 {hit_stretch.sv 68 {.enable(image_valid | stretched_valid | ~rst_n),}
+      {.enable(image_valid | stretched_valid | 1'b1),}}
+  93 {pattern_match.sv 160 {.enable(upper_half | ~rst_n),} {.enable(upper_half | ~1'b1),}}
+  96 {ghost_cancel.sv 29 {select_valid <= 1'b0;} {select_valid <= key_rank_valid;}}
+  11 {pattern_match.sv 100 {| hits[5][p][k];} {| ((k == 3 && p == 0) ? 1'b0 : hits[5][p][k]);}}
+  21 {pattern_match.sv 140 {order = order | 3'(6 - p);}
+      {order = order | ((k == 12 && p == 2) ? 3'd0 : 3'(6 - p));}}
+}
+if {![dict exists $edits $number]} {
+  puts "MUTANT EDIT FAIL: no edit for mutant $number"
+  exit 1
+}
+lassign [dict get $edits $number] edited_file line_number old_text new_text
+
+set modules {seg_finder hit_capture hit_stretch pattern_match ghost_cancel seg_select}
+file mkdir $out_dir
+
+# Copy each file, editing the mutant's line
+# Every module takes the suffix _mutant, so that the copy can stand beside the unchanged
+# partition in one simulation.
+set renamed 0
+set instances 0
+foreach module $modules {
+  set channel [open [file join $rtl_dir seg_finder $module.sv]]
+  set lines [split [read -nonewline $channel] "\n"]
+  close $channel
+
+  if {"$module.sv" eq $edited_file} {
+    set index [expr {$line_number - 1}]
+    set line [lindex $lines $index]
+    set start [string first $old_text $line]
+    if {$start < 0 || [string first $old_text $line [expr {$start + 1}]] >= 0} {
+      puts "MUTANT EDIT FAIL: $edited_file:$line_number does not hold '$old_text' exactly once"
+      exit 1
+    }
+    set edited [string replace $line $start [expr {$start + [string length $old_text] - 1}] $new_text]
+    lset lines $index $edited
+    puts "Mutant $number: $edited_file:$line_number"
+    puts "  was [string trim $line]"
+    puts "  now [string trim $edited]"
+  }
+
+  set out_lines {}
+  foreach line $lines {
+    if {[regexp "^module ([join $modules |])\$" $line -> name]} {
+      set line "module ${name}_mutant"
+      incr renamed
+    } elseif {[regexp "^(\\s+)([join $modules |]) (u_\\w+ \\()\$" $line -> indent name rest]} {
+      set line "$indent${name}_mutant $rest"
+      incr instances
+    }
+    lappend out_lines $line
+  }
+
+  set channel [open [file join $out_dir ${module}_mutant.sv] w]
+  puts $channel [join $out_lines "\n"]
+  close $channel
+}
+
+# Check that every module and every instance of one was renamed
+set expected_instances [expr {[llength $modules] - 1}]
+if {$renamed != [llength $modules] || $instances != $expected_instances} {
+  puts "MUTANT EDIT FAIL: renamed $renamed modules and $instances instances, expected [llength $modules] and $expected_instances"
+  exit 1
+}
+puts "Mutant $number written to $out_dir"
