@@ -243,3 +243,55 @@ netlist_bench = $(SIM_EXE) sim --threads 4 --build-threads 4 --timescale 1ns/1ps
   $(TABLE_CHECK_MODELS) $(1)/rtl/pkg/tf_pkg.sv $(sort $(wildcard $(1)/rtl/lib/*.sv)) \
   $(sort $(wildcard $(1)/rtl/seg_finder/*.sv)) $(2) $(1)/model/tf_model.sv $(1)/tb/tf_bench_pkg.sv \
   $(1)/tb/tb_oshakati_tf.sv --top tb_oshakati_tf $(3) > $(4) 2>&1
+
+# Lockstep of partition mutants
+# Each mutant is edited into a renamed copy of the partition's RTL and simulated beside the
+# unchanged partition on the same random traffic, and every output is compared in every cycle
+# after the first reset. The check passes when no listed mutant differs in any run. The test
+# runs it on mutants known to differ, and on mutant 96 with resets of one cycle, and passes
+# when the check fails on each.
+LOCKSTEP_MUTANTS ?= 10 90 93 96
+LOCKSTEP_SEEDS ?= 1 2
+LOCKSTEP_CYCLES ?= 1000000
+LOCKSTEP_MIN_RESET ?= 2
+LOCKSTEP_DIR = $(PROJECT_DIR)/build/mutant_lockstep
+LOCKSTEP_RTL = $(PROJECT_DIR)/rtl/pkg/tf_pkg.sv $(PROJECT_DIR)/rtl/lib/clock_gate.sv \
+  $(sort $(wildcard $(PROJECT_DIR)/rtl/seg_finder/*.sv))
+# $(1) mutant, $(2) seed, $(3) log
+lockstep_run = $(SIM_EXE) sim --threads 4 --build-threads 4 --seed $(2) -DFUNCTIONAL -DUNIT_DELAY= \
+  $(KIT_CELLS)/verilog/primitives.v -v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v $(LOCKSTEP_RTL) \
+  $(LOCKSTEP_DIR)/mutant_$(1)/*.sv $(PROJECT_DIR)/tests/seg_lockstep_tb.sv --top seg_lockstep_tb \
+  +cycles=$(LOCKSTEP_CYCLES) +min_reset=$(LOCKSTEP_MIN_RESET) > $(3) 2>&1
+.PHONY: mutant-lockstep mutant-lockstep-test
+mutant-lockstep:
+	@mkdir -p $(LOCKSTEP_DIR)
+	@echo "Lockstep of mutants $(LOCKSTEP_MUTANTS), seeds $(LOCKSTEP_SEEDS), $(LOCKSTEP_CYCLES) cycles, shortest reset $(LOCKSTEP_MIN_RESET) cycles"
+	@failed=""; \
+	for mutant in $(LOCKSTEP_MUTANTS); do \
+	  rm -rf $(LOCKSTEP_DIR)/mutant_$$mutant; \
+	  if ! tclsh $(PROJECT_DIR)/tests/mutant_edit.tcl $$mutant $(PROJECT_DIR)/rtl $(LOCKSTEP_DIR)/mutant_$$mutant; then \
+	    failed="$$failed $$mutant"; continue; fi; \
+	  same=1; \
+	  for seed in $(LOCKSTEP_SEEDS); do \
+	    log=$(LOCKSTEP_DIR)/mutant_$$mutant.seed_$$seed.reset_$(LOCKSTEP_MIN_RESET).log; \
+	    $(call lockstep_run,$$mutant,$$seed,$$log); status=$$?; \
+	    grep -h '^\(Internal\|LOCKSTEP cycles\)' $$log | sed "s/^/  seed $$seed: /"; \
+	    if [ $$status -ne 0 ] || ! grep -q '^LOCKSTEP SAME' $$log; then \
+	      same=0; grep -h -m3 '^\(Cycle [0-9]* differs\|LOCKSTEP [A-Z]*:\|.*[Ee]rror\)' $$log | sed "s/^/  seed $$seed: /"; \
+	      grep -q '^LOCKSTEP [A-Z]*:' $$log || echo "  seed $$seed: the run ended without a verdict (exit $$status)"; fi; \
+	  done; \
+	  if [ $$same -eq 1 ]; then echo "Mutant $$mutant: SAME, no output differs in any run"; \
+	  else echo "Mutant $$mutant: FAIL, see the lines above"; failed="$$failed $$mutant"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "MUTANT LOCKSTEP FAIL: mutants$$failed"; exit 1; fi; \
+	echo "MUTANT LOCKSTEP PASS: mutants $(LOCKSTEP_MUTANTS) match the partition in every compared cycle"
+
+# $(1) mutants, $(2) shortest reset, $(3) what the test plants
+lockstep_caught = if $(MAKE) --no-print-directory mutant-lockstep LOCKSTEP_MUTANTS="$(1)" LOCKSTEP_SEEDS=1 \
+  LOCKSTEP_CYCLES=100000 LOCKSTEP_MIN_RESET=$(2); then echo "FAIL: the mutant lockstep missed $(3)"; exit 1; fi; \
+  for mutant in $(1); do grep -q '^LOCKSTEP DIFFER' $(LOCKSTEP_DIR)/mutant_$$mutant.seed_1.reset_$(2).log \
+  || { echo "FAIL: the mutant lockstep failed on $(3) without finding a difference"; exit 1; }; done
+mutant-lockstep-test:
+	@$(call lockstep_caught,11 21,2,mutants 11 and 21)
+	@$(call lockstep_caught,96,1,mutant 96 under resets of one cycle)
+	@echo "PASS: the mutant lockstep found mutants 11 and 21, and mutant 96 under resets of one cycle, differing"
