@@ -532,6 +532,34 @@ $(METAL_FINAL) &: $(STAMPS)/$(METAL_NAME)_final.sha256
 	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(METAL_NAME) do-6_report do-gds
 
+# Mask layers of release 1.2 against 1.1
+# The merged GDS files are compared flat, layer by layer, and only mcon and the metal and via
+# layers above it may differ. The inputs and the report can be set on the command line to
+# compare other layouts.
+MASK_BEFORE ?= $(RELEASE_RESULTS)/6_final.gds
+MASK_AFTER ?= $(METAL_RESULTS)/6_final.gds
+MASK_REPORT ?= $(METAL_BUILD)/mask_layers/report.txt
+MASK_LAYERS = $(PYTHON_EXE) $(PROJECT_DIR)/scripts/mask_layers.py --threads 4 --tile 200 \
+  --layer-properties $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
+.PHONY: mask-layers mask-layers-test
+mask-layers: $(MASK_BEFORE) $(MASK_AFTER)
+	@mkdir -p $(dir $(MASK_REPORT))
+	$(MASK_LAYERS) --before $(MASK_BEFORE) --after $(MASK_AFTER) --report $(MASK_REPORT)
+
+# The comparison on a bad input
+# One cell of the 1.1 top moved by one placement site must fail it on the base layers.
+MASK_TEST = $(METAL_BUILD)/mask_layers_test
+SITE_WIDTH := $(shell awk '/^SITE unithd$$/ {site = 1} site && /SIZE/ {print $$2; exit}' $(KIT_TECH_LEF))
+mask-layers-test: $(MASK_BEFORE)
+	@mkdir -p $(MASK_TEST)
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/shift_cell.py --gds $(MASK_BEFORE) --cell sky130_fd_sc_hd__nand2_1 \
+	  --distance $(SITE_WIDTH) --out $(MASK_TEST)/moved.gds
+	@if $(MASK_LAYERS) --before $(MASK_BEFORE) --after $(MASK_TEST)/moved.gds --report $(MASK_TEST)/report.txt; then \
+	  echo "FAIL: the mask layer comparison passed a cell moved by one site"; exit 1; fi
+	@grep -q '^MASK LAYERS FAIL: base layers changed: .*65/20 diff.drawing.*66/20 poly.drawing' $(MASK_TEST)/report.txt \
+	  || { echo "FAIL: the mask layer comparison did not fail on the moved cell's diffusion and poly"; exit 1; }
+	@echo "PASS: the mask layer comparison failed on a cell moved by one site"
+
 # TRACKS_OFF tests of release 1.2 on the netlists of both releases
 # They must fail on the routed 1.1 top, which ignores CONTROL bit 8 and reads REVISION 0, and
 # pass on the synthesized and the routed 1.2 top. The routed netlists are read as they stand, so
