@@ -61,6 +61,10 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 proc time_layout {stage} {
   signoff_timing::start $::env(RESULTS_DIR)/$::env(ECO_STEM)_$stage [file dirname $::env(LEVEL_SDC)]
   signoff_timing::extract
+  signoff_timing::read_parasitics
+  set slew [sta::max_slew_violation_count]
+  set load [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
   puts "ECO timing $stage:"
   signoff_timing::report_table
   foreach log [lsort [glob $signoff_timing::work/time_*.log]] {
@@ -74,9 +78,9 @@ proc time_layout {stage} {
   }
   set setup [signoff_timing::worst_of_all setup]
   set hold [signoff_timing::worst_of_all hold]
-  puts [format "ECO %s: setup %.3f ns, hold %.3f ns over every mode and corner, %d s into the stage" \
-    $stage $setup $hold [expr {[clock seconds] - $::started}]]
-  expr {$setup < $::setup_margin || $hold < 0}
+  puts [format "ECO %s: setup %.3f ns, hold %.3f ns over every mode and corner, %d slew, %d load, %d fanout, %d s into the stage" \
+    $stage $setup $hold $slew $load $fanout [expr {[clock seconds] - $::started}]]
+  expr {$setup < $::setup_margin || $hold < 0 || $slew + $load + $fanout > 0}
 }
 time_layout before
 
@@ -506,8 +510,15 @@ join_pin $off_inverter Y $tracks_on
 join_pin $select_gate A1 [function_net control_select - [centre $select_gate]]
 join_pin $select_gate A2 $tracks_on
 join_pin $select_gate B1 [function_net info_select - [centre $select_gate]]
+set register_near [new_net readback_register_8_near]
+join_pin $select_gate Y $register_near
+
+# A spare buffer carries the select to the read-back register, since the select's own drive
+# cannot load that far a net within the slew and capacitance limits at ss.
+set select_buffer [take_spare buf_4 "read-back select to the read-back register" [centre $select_gate] control]
+join_pin $select_buffer A $register_near
 set register_bit [new_net readback_register_8]
-join_pin $select_gate Y $register_bit
+join_pin $select_buffer X $register_bit
 set term_gate [take_spare a22oi_2 "read-back term of bit 8" $hold_point control]
 join_pin $term_gate A1 [function_net read_hold + [centre $term_gate]]
 join_pin $term_gate A2 $readback_q
