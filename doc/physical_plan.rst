@@ -381,27 +381,27 @@ stitch it in by metal as well.
 Spares used by release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 took 12 spares for TRACKS_OFF, its scan select, its write and the
-read-back of bit 8 (run ``release_eco_2``). Its flip-flop is stitched into the
-chain of ``scan_in[65]`` through a spare ``mux2``, so it is tested by scan.
-448 spares are left, in the following clusters. Every cluster not listed keeps
-all 23 cells.
+Release 1.2 took 13 spares for TRACKS_OFF, its scan select, its write, the
+three valid masks and the read-back of bit 8 (run ``release_eco_2``). Its
+flip-flop is stitched into the chain of ``scan_in[65]`` through a spare
+``mux2``, so it is tested by scan. 447 spares are left. Every cluster not
+listed keeps all 23 cells.
 
-============ ================================================= ===============
-cluster      cells taken                                       cells left
-============ ================================================= ===============
-control_3    ``dfxtp_2``, ``mux2_2``, ``a22oi_2``, ``o21ai_2``,  17: ``inv_2`` x2,
-             ``inv_2`` x2                                      ``dfxtp_2`` x1,
-                                                               ``mux2_2`` x1,
-                                                               ``o21ai_2`` x1,
-                                                               no ``a22oi_2``
-control_2    ``a22oi_2``, ``inv_2``                            21, no ``a22oi_2``
-zone_7       ``buf_4``                                         22
-track_1      ``nor2_2``                                        22
-track_2      ``nor2_2`` x2                                     21, ``nor2_2`` x1
-============ ================================================= ===============
+============ ============================================ =====================================
+cluster      cells taken                                  cells left
+============ ============================================ =====================================
+control_3    ``dfxtp_2``, ``mux2_2``, ``a22oi_2``,        16: ``inv_2`` x2, ``buf_4`` x1,
+             ``o21ai_2``, ``buf_4``, ``inv_2`` x2         ``nand2_2`` x3, ``nor2_2`` x3,
+                                                          ``a21oi_2`` x2, ``o21ai_2`` x1,
+                                                          ``mux2_2`` x1, ``dfxtp_2`` x1,
+                                                          ``dfrtp_2`` x1, tie
+control_2    ``a22oi_2``, ``inv_2``                       21, no ``a22oi_2``
+zone_7       ``buf_4``                                    22
+track_1      ``nor2_2``                                   22
+track_2      ``nor2_2`` x2                                21, one ``nor2_2``
+============ ============================================ =====================================
 
-The control clusters 2 and 3 have no ``a22oi_2`` left, and control_3 one
+Control clusters 2 and 3 have no ``a22oi_2`` left, and control_3 has one
 ``dfxtp_2``. A later change that needs a new register among the control
-registers takes the ``dfxtp_2`` of control_0, control_1 or control_2, or the
-last one of control_3.
+registers can take the ``dfxtp_2`` of control_0, control_1 or control_2, or
+the last one of control_3.

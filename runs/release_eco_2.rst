@@ -6,8 +6,8 @@ the final 1.1 top by a change of metal and vias alone. The RTL change is ``eco/1
 a settings register in ``ctl_regs`` written with ``CONTROL``, a mask of each slot's valid in
 ``track_out``, and the read-back of bit 8. The layout stage is ``eco/1.2/layout.tcl``, run by
 ``make LEVEL=oshakati_tf metal-eco`` on the final database of release 1.1, which make rebuilds
-from committed files. The figures below come from that stage at commit ``ebf0eb8`` and again at
-the commit of run ``release_1_2``, which gave the same result.
+from committed files. The figures below come from that stage at commit ``a5622c6``, the stage
+that run ``release_1_2`` repeats.
 
 Logic on the spares
 -------------------
@@ -31,7 +31,8 @@ the synthesized 1.2 RTL.
   ``nor2(reset_n', TRACKS_OFF)``, the reset masked by TRACKS_OFF, in place of the reset. A spare
   ``buf_4`` carries TRACKS_OFF from the control registers to the three masks.
 * Read-back of bit 8: the register side, 0 in 1.1, becomes
-  ``control_select & TRACKS_OFF | info_select`` (``o21ai`` with an ``inv``). It joins the hold
+  ``control_select & TRACKS_OFF | info_select`` (``o21ai`` with an ``inv``, and a ``buf_4`` that
+  carries it 370 um to the read-back register). It joins the hold
   term of the read-back register's logic (the ``a22oi`` ``_29873_``, whose A1 and A2 both take
   ``hold & q | register_read & term``), so the table data keeps its gates. The select sits by
   the address decode, because the decode's ``nand3_1`` also drives the read-back of bits 0 to 7:
@@ -50,6 +51,7 @@ valid mask of slot 0                    spare_track_1_nor2_2_2        track_1   
 valid mask of slot 1                    spare_track_2_nor2_2_2        track_2    (1278.6, 2000.6), 175.4
 valid mask of slot 2                    spare_track_2_nor2_2_1        track_2    (1277.7, 2003.3), 153.1
 read-back select of bit 8               spare_control_3_o21ai_2_1     control_3  (501.6, 1899.9), 119.2
+read-back select to its register        spare_control_3_buf_4_1       control_3  (501.4, 1894.5), 5.7
 TRACKS_OFF inverse for the read-back    spare_control_3_inv_2_2       control_3  (502.1, 1908.1), 8.6
 read-back term of bit 8                 spare_control_2_a22oi_2_0     control_2  (232.8, 2003.3), 32.3
 read-back term polarity                 spare_control_2_inv_2_1       control_2  (229.8, 2003.3), 3.0
@@ -62,20 +64,20 @@ Spare gates.
 Nets and routing
 ----------------
 
-The stage changed the pins of 31 nets: the 12 spares' new nets, the tie nets of the four
+The stage changed the pins of 32 nets: the 13 spares' new nets, the tie nets of the four
 clusters that gave spares, and the existing nets that gained or lost a pin. Each of them lost its
 wires and was routed again, first on the global grid in one incremental session, then in
-detail. Sign-off's frozen check counts 44 nets rerouted, because the router moved some
-neighbours' wires to make way.
+detail. Sign-off's frozen check counts more nets rerouted (see the release record), because the
+router moved some neighbours' wires to make way.
 
-* Detailed route: one route, 15 violations after the first iteration and 0 after the second.
-* Antennas: the global router found 3 antenna violations and mended them with 5 layer jumps on
+* Detailed route: one route, 15 violations after the first iteration, then 4, 3 and 0.
+* Antennas: the global router found 3 antenna violations and mended them with 3 layer jumps on
   3 nets (``-bridge_antennas``, no diode). ``check_antennas`` then found 0, and ``check_drc``
   found 0.
 * Cells: 0 added, 0 removed, 0 resized, 0 moved, fill included (the stage's own count and
   sign-off's frozen figures).
-* Stage time: 124 s at 8 threads, of which 59 s timed the 1.1 layout and 60 s the result. The
-  edits and routing took 4 s.
+* Stage time: 137 s at 8 threads, of which 68 s timed the 1.1 layout and about 65 s the result.
+  The edits and routing took 4 s.
 
 Timing
 ------
@@ -89,15 +91,15 @@ mode   corner        1.1 (before)      1.2 (after)
 func   ss_100C_1v60  +1.428 / +0.321   +1.428 / +0.321
 func   tt_025C_1v80  +3.333 / +0.126   +3.333 / +0.126
 func   ff_n40C_1v95  +4.218 / +0.052   +4.218 / +0.052
-shift  ss_100C_1v60  +9.617 / +0.321   +9.619 / +0.321
-shift  tt_025C_1v80  +11.119 / +0.126  +11.102 / +0.126
-shift  ff_n40C_1v95  +11.649 / +0.052  +11.639 / +0.052
+shift  ss_100C_1v60  +9.617 / +0.321   +9.616 / +0.321
+shift  tt_025C_1v80  +11.119 / +0.126  +11.119 / +0.126
+shift  ff_n40C_1v95  +11.649 / +0.052  +11.648 / +0.052
 ====== ============= ================= =================
 
 Flat across both levels with the project's flat check, which now extracts as sign-off does
 (``flat_timing_3``), 1.1 against 1.2: func +1.428 / +0.321 at slow and +4.218 / +0.052 at fast
-for both; shift +9.617 / +0.321 and +11.649 / +0.052 for 1.1, +9.619 / +0.321 and
-+11.639 / +0.052 for 1.2.
+for both; shift +9.617 / +0.321 and +11.649 / +0.052 for 1.1. The 1.2 flat figures are those of
+the release run.
 
 The pT clearing gates and read-back bit 8 take table data after the falling edge, so their
 setup slack is that of a half cycle. Worst setup slack at the pT registers' D pins and at the D
@@ -116,9 +118,30 @@ The new register:
 
 * Clock arrival at its clock pin, from the own clock check: see the release run record.
 * Shift hold on the arc into it (``reference_station[1]`` through the scan select): +0.427 ns at
-  ff, +0.729 at tt, +1.560 at ss.
-* Shift hold on the arc out of it (to ``reference_station[0]/SCD``): +0.427 ns at ff, +0.673 at
-  tt, +1.345 at ss.
+  ff, +0.729 at tt, +1.559 at ss.
+* Shift hold on the arc out of it (to ``reference_station[0]/SCD``): +0.424 ns at ff, +0.666 at
+  tt, +1.325 at ss.
+
+First sign-off
+--------------
+
+The first whole sign-off of the 1.2 top (commit ``efce596``, stage as above without the buffer)
+failed ``electrical``:
+
+.. code-block:: text
+
+  fail slew/func/ss_100C_1v60: 2 pins over; worst spare_control_2_a22oi_2_0/B2 1.607 ns
+    (at most 1.5), spare_control_3_o21ai_2_1/Y 1.605 ns (at most 1.499)
+  fail capacitance/func/ss_100C_1v60: 1 pins over; worst spare_control_3_o21ai_2_1/Y 89.23 fF
+    (at most 82.41)
+
+The read-back select's ``o21ai_2`` drove 370 um of wire to the read-back register. The stage had
+not counted slew and load, as the 1.1 stage does. A spare ``buf_4`` beside the select now drives
+that net, and the stage counts slew, load and fanout misses in the main session with the
+extracted parasitics; it found none before or after. Timing moved by at most 2 ps. That run's
+``lvs`` and ``levels`` failed only because the partition's own sign-off had not run in that build
+folder first, as ``make signoff`` runs it, and its power figure left out the partitions for the
+same reason.
 
 Failing result
 --------------

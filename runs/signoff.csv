@@ -29,6 +29,21 @@ oshakati_tf_1_1,setup_slack_ns,1.44782
 oshakati_tf_1_1,synth_cells,32010
 oshakati_tf_1_1,timed_endpoints,20798
 oshakati_tf_1_1,wire_length_um,2.28097e+06
+oshakati_tf_1_2,bench_cycles_per_image,2
+oshakati_tf_1_2,bench_latency_cycles,22
+oshakati_tf_1_2,cell_area_um2,341178
+oshakati_tf_1_2,core_area_um2,5.24093e+06
+oshakati_tf_1_2,die_area_um2,5.33765e+06
+oshakati_tf_1_2,excepted_endpoints,3686
+oshakati_tf_1_2,exceptions,22
+oshakati_tf_1_2,hold_slack_ns,0.051902
+oshakati_tf_1_2,max_delays_ns,62.475
+oshakati_tf_1_2,period_ns,12.475
+oshakati_tf_1_2,power_mw,113.401
+oshakati_tf_1_2,setup_slack_ns,1.4273
+oshakati_tf_1_2,synth_cells,32092
+oshakati_tf_1_2,timed_endpoints,20801
+oshakati_tf_1_2,wire_length_um,2.2854e+06
 seg_finder,bench_cycles_per_image,2
 seg_finder,bench_latency_cycles,22
 seg_finder,cell_area_um2,258575
