@@ -20,21 +20,29 @@ release      commit                  run              change
 1.1          ``cb3dc68``             ``release_1_1``  pT field D5 at shift 5 (see pT tables
                                                       below), by ECO of the routed 1.0 top,
                                                       with spare gates
+1.2          ``13fa1ce``             ``release_1_2``  TRACKS_OFF and REVISION (see Table
+                                                      reload below), by a metal-only ECO of
+                                                      the 1.1 top on its spare gates
 ============ ======================= ================ =========================================
 
 Release 1.1 keeps the 1.0 outline, pins, pin order, clock tree and the place of every 1.0
 cell, which sign-off's frozen check holds. Its views replace those of 1.0 one for one, and
-only the timing and power figures of the pT logic move. ``make signoff`` builds and signs
-off 1.1, and ``make signoff-1.0`` rebuilds and signs off 1.0 as released.
+only the timing and power figures of the pT logic move. Release 1.2 keeps every cell of
+1.1, fill included, and every layer below mcon; only mcon and the metal and via layers up
+to met4 change. Its views replace those of 1.1 one for one. ``make signoff`` builds and
+signs off 1.2, and ``make signoff-1.1`` and ``make signoff-1.0`` rebuild and sign off the
+earlier releases as released. ``make metal-sources`` writes the complete 1.2 RTL, model and
+testbench to ``build/release_1_2/src/``; take these for chip integration.
 
 Views
 -----
 
 ``make signoff`` builds the hand-off views of both levels from a clean
-checkout, the partition's into ``build/seg_finder/abstract/`` and the 1.1
-top's into ``build/oshakati_tf/abstract_release_1_1/``. ``make
-TOP_VARIANT=release_1_1 views`` builds them alone once the layouts stand, and
-``make views`` builds the 1.0 top's into ``build/oshakati_tf/abstract/``.
+checkout, the partition's into ``build/seg_finder/abstract/`` and the 1.2
+top's into ``build/oshakati_tf/abstract_release_1_2/``. ``make
+TOP_VARIANT=release_1_2 views`` builds them alone once the layouts stand, and
+``make TOP_VARIANT=release_1_1 views`` and ``make views`` build the 1.1 and 1.0
+tops' into ``abstract_release_1_1/`` and ``abstract/``.
 
 =============================== ============================================
 file                            content
@@ -123,8 +131,10 @@ ports               direction    max      min      counted from
 ``trk_*``           output       6.2 ns   0.0 ns   mean ``clk`` arrival
 ``ctl_*``           input and    22.0 ns  0.0 ns   mean ``ctl_clk`` arrival
                     output
-``rst_n``           input        one ``clk`` period, no hold check
-``ctl_rst_n``       input        one ``ctl_clk`` period, no hold check
+``rst_n``           input        12.475   none     one ``clk`` period, no hold check
+                                 ns
+``ctl_rst_n``       input        50.0 ns  none     one ``ctl_clk`` period, no hold
+                                                   check
 ``scan_*``          both, shift  20.0 ns  0.0 ns   mean arrival of the chain's clock
 =================== ============ ======== ======== =================================
 

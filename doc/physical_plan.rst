@@ -281,20 +281,20 @@ Each budget is rounded outward to 0.05 ns. The 0.3 ns covers the change of the
 top's layout when it is rebuilt on the new partition views, since the top
 repairs its paths to the partition's timing arcs and not to the budgets.
 
-========== ========= =================== ========== ===============
-group      direction seen in flat_timing_1 instance budget max / min
-========== ========= =================== ========== ===============
-hits       input     5.750 / -0.012 ns   u_seg3,    6.05 / -0.1 ns
-                                         u_seg2
-segments   output    6.604 / 0.168 ns    u_seg4,    6.95 / 0.1 ns
-                                         u_seg3
-control    input     2.037 / 0.034 ns    u_seg4,    2.35 / -0.05 ns
-                                         u_seg1
-scan       input     no function path /  u_seg1     2.35 / -0.05 ns
+========== ========= ===================== ========== ===============
+group      direction seen in flat_timing_1   instance   budget max / min
+========== ========= ===================== ========== ===============
+hits       input     5.750 / -0.012 ns     u_seg3,    6.05 / -0.1 ns
+                                           u_seg2
+segments   output    6.604 / 0.168 ns      u_seg4,    6.95 / 0.1 ns
+                                           u_seg3
+control    input     2.037 / 0.034 ns      u_seg4,    2.35 / -0.05 ns
+                                           u_seg1
+scan       input     no function path /    u_seg1     2.35 / -0.05 ns
                      0.047 ns in shift
-chains     output    no function path /  u_seg4     6.95 / 0.05 ns
+chains     output    no function path /    u_seg4     6.95 / 0.05 ns
                      0.133 ns in shift
-========== ========= =================== ========== ===============
+========== ========= ===================== ========== ===============
 
 The outer instance ``u_seg4`` limits the segment and control budgets: its
 segments reach the zone logic over the longest wire, and its control inputs
@@ -338,14 +338,14 @@ most likely to touch. The ECO splits the spread of each group of registers
 into equal parts along its longer side and places one cluster at the middle of
 each part, in the nearest free sites.
 
-======================= =============================================== ========
-logic                   registers that place the clusters               clusters
-======================= =============================================== ========
-zone logic              ``u_zone_path.u_zone_*``, ``u_zone_path.g_line*`` 8
-pT assignment           ``u_zone_path.u_pt_assign.*``                   4
-track output            ``u_zone_path.u_track_out.*``                   4
-control registers       ``u_ctl_regs.*``, ``u_ctl_port.*``              4
-======================= =============================================== ========
+======================= ================================================== ========
+logic                   registers that place the clusters                  clusters
+======================= ================================================== ========
+zone logic              ``u_zone_path.u_zone_*``, ``u_zone_path.g_line*``  8
+pT assignment           ``u_zone_path.u_pt_assign.*``                      4
+track output            ``u_zone_path.u_track_out.*``                      4
+control registers       ``u_ctl_regs.*``, ``u_ctl_port.*``                 4
+======================= ================================================== ========
 
 Each cluster holds the following cells.
 

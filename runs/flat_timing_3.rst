@@ -56,19 +56,21 @@ for the same layouts (``release_1_repeat``: +1.447 / +0.321 at ss, +4.218 / +0.0
 ``release_1_1``: +1.427 / +0.321 and +4.218 / +0.052), and every worst path is the one that
 sign-off reports.
 
-====== ====== ================= ================= ================= ================= ===========
-mode   corner 1.0 router        1.0 sign-off      1.1 router        1.1 sign-off      1.2 sign-off
-              extraction        extraction        extraction        extraction        extraction
-====== ====== ================= ================= ================= ================= ===========
-func   slow   +1.422 / +0.418   +1.446 / +0.321   +1.211 / +0.417   +1.428 / +0.321   not run
-func   fast   +4.237 / +0.095   +4.218 / +0.052   +4.237 / +0.095   +4.218 / +0.052   not run
-shift  slow   +9.632 / +0.384   +9.616 / +0.321   +9.633 / +0.383   +9.617 / +0.321   not run
-shift  fast   +11.701 / +0.095  +11.649 / +0.052  +11.701 / +0.095  +11.649 / +0.052  not run
-====== ====== ================= ================= ================= ================= ===========
+====== ====== ================= ================= ================= ================= ================= =================
+mode   corner 1.0 router        1.0 sign-off      1.1 router        1.1 sign-off      1.2 router        1.2 sign-off
+              extraction        extraction        extraction        extraction        extraction        extraction
+====== ====== ================= ================= ================= ================= ================= =================
+func   slow   +1.422 / +0.418   +1.446 / +0.321   +1.211 / +0.417   +1.428 / +0.321   +1.211 / +0.416   +1.428 / +0.321
+func   fast   +4.237 / +0.095   +4.218 / +0.052   +4.237 / +0.095   +4.218 / +0.052   +4.238 / +0.095   +4.218 / +0.052
+shift  slow   +9.632 / +0.384   +9.616 / +0.321   +9.633 / +0.383   +9.617 / +0.321   +9.631 / +0.383   +9.616 / +0.321
+shift  fast   +11.701 / +0.095  +11.649 / +0.052  +11.701 / +0.095  +11.649 / +0.052  +11.701 / +0.095  +11.648 / +0.052
+====== ====== ================= ================= ================= ================= ================= =================
 
-The router's extraction read hold 43 ps better than sign-off's on both releases, and setup at
-ss up to 0.217 ns worse. The 1.2 column is filled when the 1.2 layout exists, by the same
-command with ``TOP_VARIANT=release_1_2``.
+The router's extraction read hold 43 ps better than sign-off's on every release, and setup at
+ss up to 0.217 ns worse. The 1.2 sign-off column comes from the own checks of run
+``release_1_2`` (commit ``13fa1ce``); the 1.2 router column from the check of commit
+``a91282f`` run on the same 1.2 layout, with the top's routed views and the partition's as its
+parasitics. Sign-off itself read the 1.2 top +1.427 / +0.052 ns.
 
 Every worst path lies in the top. With sign-off's extraction they are:
 
