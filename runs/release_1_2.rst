@@ -105,7 +105,19 @@ Own checks
 ``SCAN SHIFT PASS`` (15 chains in the partition, 72 in the top), ``RESET X PASS``, ``CLOCK
 INSERTION PASS`` and ``FLAT TIMING PASS`` for func and shift, at both levels, on the 1.2 layout.
 The TRACKS_OFF tests failed on the routed 1.1 top with errors that name TRACKS_OFF, REVISION or
-bit 8 in each of the four runs, and passed on the synthesized and the routed 1.2 top.
+bit 8 in each of the four runs (10, 87, 30 and 42 errors), and passed on the synthesized and the
+routed 1.2 top. The first lines on 1.1::
+
+  release_1_1 tracks_registers: BENCH FAIL: 10 errors in test tracks_registers, exit 0
+  ERROR INFO read 00000043: REVISION 0, expected 1, pattern counts 43, expected 43
+  ERROR CONTROL bit 8 alone: read 00000000 from 0000, expected 00000100
+  release_1_1 tracks_off: BENCH FAIL: 87 errors in test tracks_off, exit 0
+  ERROR TRACKS_OFF set at cycle 20: load at edge 1001 with TRACKS_OFF set sends trk_first 1
+    valid 111 data f3a9029eacf837287f176f00
+
+The TRACKS_OFF write takes effect 0 ``clk`` cycles after its acknowledge (specification,
+Configuration changes): the ``tracks_timing`` run moved the acknowledge over every edge from 24
+before to 4 after a load, and every load after the acknowledge used the new value.
 
 Not run in this run
 -------------------

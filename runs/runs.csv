@@ -49,3 +49,5 @@ release_1_repeat,oshakati_tf,signoff,+1.447,0.00,+0.052,0,0,336102,cb3dc68
 flat_timing_3,both,flat,+1.428,0.00,+0.052,-,-,-,d77c656
 mutants_2,both,function,-,-,-,-,-,-,a3e4cab
 release_eco_2,oshakati_tf,eco,+1.428,0.00,+0.052,0,0,-,ebf0eb8
+release_1_2,seg_finder,signoff,+2.389,0.00,+0.084,0,0,258575,13fa1ce
+release_1_2,oshakati_tf,signoff,+1.427,0.00,+0.052,0,0,341178,13fa1ce
