@@ -51,3 +51,5 @@ mutants_2,both,function,-,-,-,-,-,-,a3e4cab
 release_eco_2,oshakati_tf,eco,+1.428,0.00,+0.052,0,0,-,ebf0eb8
 release_1_2,seg_finder,signoff,+2.389,0.00,+0.084,0,0,258575,13fa1ce
 release_1_2,oshakati_tf,signoff,+1.427,0.00,+0.052,0,0,341178,13fa1ce
+release_1_1_repeat,oshakati_tf,signoff,+1.427,0.00,+0.052,12,0,341178,13fa1ce
+release_1_repeat_2,oshakati_tf,signoff,+1.447,0.00,+0.052,0,0,336102,13fa1ce
