@@ -12,6 +12,8 @@ export PDK_ROOT ?= /opt/pdk
 
 .DEFAULT_GOAL := place
 .PHONY: FORCE
+# A recipe that fails leaves no target that a later make could take as done.
+.DELETE_ON_ERROR:
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
@@ -351,20 +353,37 @@ $(RELEASE_NETLIST): $(STAMPS)/$(RELEASE_NAME)_synth.sha256 $(RELEASE_SOURCES)/.p
 	$(run_synthesis)
 
 # List the registers whose logic changed
-$(RELEASE_DIFFERENCES)/report.json: $(SYNTH_NETLIST_FILES) $(RELEASE_NETLIST)
+# The list is written only once it is proved complete, so a failed step leaves nothing that make
+# or the ECO stage could take for a result.
+$(RELEASE_DIFFERENCES)/differences.json: $(SYNTH_NETLIST_FILES) $(RELEASE_NETLIST) \
+  $(PROJECT_DIR)/tools/differences.py $(PROJECT_DIR)/scripts/cut_points.py
 	$(call netlist_differences,$(realpath $(PROJECT_DIR)/build)/$(RELEASE_NAME)/differences,$(SYNTH_NETLIST_FILES),$(RELEASE_NETLIST),clk ctl_clk)
+
+# The list on a bad input
+# Allowed no round of proof, the step must fail and leave no list.
+DIFFERENCES_TEST = $(RELEASE_BUILD)/differences_test
+.PHONY: differences-test
+differences-test: $(RELEASE_DIFFERENCES)/differences.json
+	@rm -rf $(DIFFERENCES_TEST)
+	@mkdir -p $(DIFFERENCES_TEST)
+	@cp -r $(RELEASE_DIFFERENCES)/job.yaml $(RELEASE_DIFFERENCES)/in $(DIFFERENCES_TEST)/
+	@if $(differences_driver) --dir $(realpath $(PROJECT_DIR)/build)/$(RELEASE_NAME)/differences_test --rounds 0 \
+	  > $(DIFFERENCES_TEST)/driver.log 2>&1; then echo "FAIL: the list passed without a proof"; exit 1; fi
+	@grep 'DIFFERENCES FAIL' $(DIFFERENCES_TEST)/driver.log
+	@if [ -e $(DIFFERENCES_TEST)/differences.json ]; then echo "FAIL: the failed step left a list"; exit 1; fi
+	@echo "PASS: the step refused a list without a proof of completeness and left none"
 
 # Patch the routed base
 # The stage reads the base's final database under a name of its own, so that the flow's
 # steps of the variant never take it for their own result.
 RELEASE_ECO = export ECO_DIR=$(RELEASE_DIR) ECO_NETLIST=$(RELEASE_NETLIST) \
-  ECO_DIFFERENCES=$(RELEASE_DIFFERENCES)/report.json ECO_PREFIX=eco_1_1 ECO_STEM=5_9_eco \
+  ECO_DIFFERENCES=$(RELEASE_DIFFERENCES)/differences.json ECO_PREFIX=eco_1_1 ECO_STEM=5_9_eco \
   ECO_SETUP_MARGIN=0.1 ECO_PADDING_TCL=$(LEVEL_DIR)/padding.tcl PYTHON_EXE=$(PYTHON_EXE)
 .PHONY: release-eco release-final
 release-eco: $(RELEASE_RESULTS)/6_1_fill.odb
 release-final: $(RELEASE_RESULTS)/6_final.gds
 
-$(RELEASE_RESULTS)/6_1_fill.odb $(RELEASE_RESULTS)/6_1_fill.sdc &: $(STAMPS)/$(RELEASE_NAME)_eco.sha256 $(RELEASE_DIFFERENCES)/report.json
+$(RELEASE_RESULTS)/6_1_fill.odb $(RELEASE_RESULTS)/6_1_fill.sdc &: $(STAMPS)/$(RELEASE_NAME)_eco.sha256 $(RELEASE_DIFFERENCES)/differences.json
 	mkdir -p $(RELEASE_RESULTS)
 	cp $(RESULTS)/6_final.odb $(RELEASE_RESULTS)/5_9_base.odb
 	cp $(RESULTS)/6_final.sdc $(RELEASE_RESULTS)/5_9_base.sdc
@@ -394,11 +413,11 @@ $(RELEASE_FROZEN): $(RELEASE_RESULTS)/6_1_fill.odb
 # A list of differences cut short, as the checker writes it by default, must stop the script.
 PATCH_TEST = $(RELEASE_BUILD)/patch_test
 .PHONY: netlist-patch-test
-netlist-patch-test: $(RELEASE_DIFFERENCES)/report.json $(RELEASE_RESULTS)/6_1_fill.odb
+netlist-patch-test: $(RELEASE_DIFFERENCES)/differences.json $(RELEASE_RESULTS)/6_1_fill.odb
 	@mkdir -p $(PATCH_TEST)
 	@$(PYTHON_EXE) -c "import json, sys; report = json.load(open(sys.argv[1])); \
 	  report['diagnosis']['failing'] = report['diagnosis']['failing'][:16]; json.dump(report, open(sys.argv[2], 'w'))" \
-	  $(RELEASE_DIFFERENCES)/report.json $(PATCH_TEST)/report.json
+	  $(RELEASE_DIFFERENCES)/differences.json $(PATCH_TEST)/report.json
 	@if $(PYTHON_EXE) $(PROJECT_DIR)/scripts/netlist_patch.py --changed $(RELEASE_NETLIST) \
 	  --differing $(PATCH_TEST)/report.json --layout $(RELEASE_RESULTS)/5_9_eco_layout.txt \
 	  $(SLOW_LIB_FILES:%=--lib %) --out $(PATCH_TEST)/patch.tcl > $(PATCH_TEST)/patch.log 2>&1; then \
