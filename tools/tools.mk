@@ -73,35 +73,6 @@ equivalence: $(RESULTS)/$(EQUIV_STAGE).odb $(SYNTH_NETLIST_FILES)
 	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; echo "eqcheck exit $$status"; test $$status -eq 0
 
-# Registers whose logic differs between two synthesized netlists
-# The equivalence checker pairs the registers by name; exit 1, the netlists differ, is the result
-# expected of a functional change. Its diagnosis of the points left after the first difference
-# has a time share of its own that no job key sets, so on a loaded machine it leaves points
-# undecided. tools/differences.py proves the list complete in further rounds (the listed
-# registers' inputs tied in both netlists, then exit 0) and writes differences.json only then.
-define netlist_differences
-	rm -rf $(1)
-	mkdir -p $(1)/in
-	cp $(2) $(1)/in/base.v
-	cp $(3) $(1)/in/changed.v
-	printf '%s\n' \
-	  "input_paths: [in/base.v, in/changed.v]" \
-	  "verilog_design1_top: $(DESIGN_NAME)" \
-	  "verilog_design2_top: $(DESIGN_NAME)" \
-	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(strip $(SLOW_LIB_FILES)),'$(lib)'))]" \
-	  "registers: paired" \
-	  "clock: [$(subst $(space),$(comma) ,$(strip $(4)))]" \
-	  "control_rule: off" \
-	  "max_reported_differences: 100000" \
-	  "threads: $(NUM_CORES)" \
-	  "budget_wall_s: $(EQUIV_BUDGET_S)" \
-	  "report_json: report.json" \
-	  "log_file: eqcheck.log" > $(1)/job.yaml
-	$(differences_driver) --dir $(1)
-endef
-differences_driver = $(PYTHON_EXE) $(PROJECT_DIR)/tools/differences.py --equiv $(EQUIV_EXE) \
-  --cut $(PROJECT_DIR)/scripts/cut_points.py --python $(PYTHON_EXE)
-
 # Synthesized cells by unit
 # The table in the physical plan comes from here; its totals must equal synthesis's own.
 UNIT_CELLS = $(LEVEL_BUILD)/unit_cells.rst
