@@ -304,313 +304,6 @@ $(KIT_BUILD)/%.lef: $(SRAM_KIT)/lef/%.lef $(PROJECT_DIR)/Makefile
 .PHONY: kit
 kit: $(SRAM_LIBS) $(SRAM_LEFS)
 
-# Release 1.1
-# A base-layer ECO of the routed 1.0 top. The RTL and bench changes stand as patches in
-# eco/1.1, which are applied to a copy of the sources; the 1.0 sources and the stages that
-# build the base layout stay as they are. The layout script starts from the routed base, and
-# its result is the top's variant release_1_1.
-RELEASE_NAME = release_1_1
-RELEASE_DIR = $(PROJECT_DIR)/eco/1.1
-RELEASE_BUILD = $(PROJECT_DIR)/build/$(RELEASE_NAME)
-RELEASE_SOURCES = $(RELEASE_BUILD)/src
-RELEASE_STAMPS = $(RELEASE_BUILD)/stamps
-RELEASE_PATCHES = $(sort $(wildcard $(RELEASE_DIR)/*.patch))
-RELEASE_SOURCE_FILES = $(sort $(shell find $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(PROJECT_DIR)/model -type f)) $(RELEASE_PATCHES)
-
-$(RELEASE_STAMPS)/sources.sha256: $(RELEASE_SOURCE_FILES) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(RELEASE_SOURCE_FILES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(RELEASE_NAME) sources: inputs changed"; fi
-
-# Apply the patches to a copy of the sources
-.PHONY: release-sources
-release-sources: $(RELEASE_SOURCES)/.patched
-
-$(RELEASE_SOURCES)/.patched: $(RELEASE_STAMPS)/sources.sha256
-	rm -rf $(RELEASE_SOURCES)
-	mkdir -p $(RELEASE_SOURCES)
-	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(PROJECT_DIR)/model $(RELEASE_SOURCES)/
-	for patch in $(RELEASE_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(RELEASE_SOURCES) < $$patch || exit 1; done
-	touch $@
-
-ifeq ($(LEVEL),oshakati_tf)
-RELEASE_NETLIST = $(RELEASE_BUILD)/synth/$(DESIGN_NAME).v
-RELEASE_DIFFERENCES = $(RELEASE_BUILD)/differences
-RELEASE_RESULTS = $(LEVEL_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(RELEASE_NAME)
-RELEASE_VERILOG := $(patsubst $(PROJECT_DIR)/rtl/%,$(RELEASE_SOURCES)/rtl/%,$(VERILOG_FILES))
-RELEASE_SYNTH_INPUTS = $(RELEASE_SOURCE_FILES) $(wildcard $(PROJECT_DIR)/constraints/$(LEVEL)/*) \
-  $(PROJECT_DIR)/tools/synth.tcl $(CONFIG) $(LEVEL_INPUTS)
-RELEASE_ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(SYNTH_NETLIST_FILES) $(RELEASE_NETLIST) \
-  $(wildcard $(RELEASE_DIR)/*.tcl) $(PROJECT_DIR)/scripts/netlist_patch.py $(CONFIG) \
-  $(wildcard $(PROJECT_DIR)/constraints/$(LEVEL)/*) $(LEVEL_DIR)/padding.tcl
-RELEASE_FINAL_INPUTS = $(RELEASE_RESULTS)/6_1_fill.odb $(RELEASE_RESULTS)/6_1_fill.sdc $(CONFIG)
-$(foreach stage,synth eco final,$(eval $(call stage_hash,$(RELEASE_NAME)_$(stage),RELEASE_$(shell echo $(stage) | tr a-z A-Z)_INPUTS)))
-
-# Synthesize the changed RTL
-$(RELEASE_NETLIST): SYNTH_OUT = $(RELEASE_BUILD)/synth
-$(RELEASE_NETLIST): export VERILOG_FILES = $(RELEASE_VERILOG)
-$(RELEASE_NETLIST): $(STAMPS)/$(RELEASE_NAME)_synth.sha256 $(RELEASE_SOURCES)/.patched
-	$(run_synthesis)
-
-# List the registers whose logic changed
-# The list is written only once it is proved complete, so a failed step leaves nothing that make
-# or the ECO stage could take for a result.
-$(RELEASE_DIFFERENCES)/differences.json: $(SYNTH_NETLIST_FILES) $(RELEASE_NETLIST) \
-  $(PROJECT_DIR)/tools/differences.py $(PROJECT_DIR)/scripts/cut_points.py
-	$(call netlist_differences,$(realpath $(PROJECT_DIR)/build)/$(RELEASE_NAME)/differences,$(SYNTH_NETLIST_FILES),$(RELEASE_NETLIST),clk ctl_clk)
-
-# The list on a bad input
-# Allowed no round of proof, the step must fail and leave no list.
-DIFFERENCES_TEST = $(RELEASE_BUILD)/differences_test
-.PHONY: differences-test
-differences-test: $(RELEASE_DIFFERENCES)/differences.json
-	@rm -rf $(DIFFERENCES_TEST)
-	@mkdir -p $(DIFFERENCES_TEST)
-	@cp -r $(RELEASE_DIFFERENCES)/job.yaml $(RELEASE_DIFFERENCES)/in $(DIFFERENCES_TEST)/
-	@if $(differences_driver) --dir $(realpath $(PROJECT_DIR)/build)/$(RELEASE_NAME)/differences_test --rounds 0 \
-	  > $(DIFFERENCES_TEST)/driver.log 2>&1; then echo "FAIL: the list passed without a proof"; exit 1; fi
-	@grep 'DIFFERENCES FAIL' $(DIFFERENCES_TEST)/driver.log
-	@if [ -e $(DIFFERENCES_TEST)/differences.json ]; then echo "FAIL: the failed step left a list"; exit 1; fi
-	@echo "PASS: the step refused a list without a proof of completeness and left none"
-
-# Patch the routed base
-# The stage reads the base's final database under a name of its own, so that the flow's
-# steps of the variant never take it for their own result.
-RELEASE_ECO = export ECO_DIR=$(RELEASE_DIR) ECO_NETLIST=$(RELEASE_NETLIST) \
-  ECO_DIFFERENCES=$(RELEASE_DIFFERENCES)/differences.json ECO_PREFIX=eco_1_1 ECO_STEM=5_9_eco \
-  ECO_SETUP_MARGIN=0.1 ECO_PADDING_TCL=$(LEVEL_DIR)/padding.tcl PYTHON_EXE=$(PYTHON_EXE)
-.PHONY: release-eco release-final
-release-eco: $(RELEASE_RESULTS)/6_1_fill.odb
-release-final: $(RELEASE_RESULTS)/6_final.gds
-
-$(RELEASE_RESULTS)/6_1_fill.odb $(RELEASE_RESULTS)/6_1_fill.sdc &: $(STAMPS)/$(RELEASE_NAME)_eco.sha256 $(RELEASE_DIFFERENCES)/differences.json
-	mkdir -p $(RELEASE_RESULTS)
-	cp $(RESULTS)/6_final.odb $(RELEASE_RESULTS)/5_9_base.odb
-	cp $(RESULTS)/6_final.sdc $(RELEASE_RESULTS)/5_9_base.sdc
-	$(RELEASE_ECO); $(ORFS) FLOW_VARIANT=$(RELEASE_NAME) run RUN_SCRIPT=$(RELEASE_DIR)/layout.tcl RUN_LOG_NAME_STEM=5_9_eco
-
-# Frozen table of the sign-off configuration
-# The committed copy must equal this one, which sign-off's rebuilt check holds.
-RELEASE_GENERATED = $(RELEASE_BUILD)/generated
-RELEASE_FROZEN = $(RELEASE_GENERATED)/oshakati_tf_1_1.frozen.toml
-.PHONY: release-generated
-release-generated: $(RELEASE_FROZEN)
-
-$(RELEASE_FROZEN): $(RELEASE_RESULTS)/6_1_fill.odb
-	mkdir -p $(@D)
-	{ echo "# Frozen layout of release 1.1, generated by make from the ECO stage's list of removed cells"; \
-	  echo; \
-	  echo "[frozen]"; \
-	  echo 'start = "build/oshakati_tf/results/sky130hd/oshakati_tf/base/6_final.def"'; \
-	  echo 'keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]'; \
-	  echo 'reason = "the patch removes the logic of the old two-station pT field, which nothing reads once the changed registers take their new cones; the spare flip-flops are new registers whose clocks are tied low, which the clock tree check counts as added sinks"'; \
-	  echo "except = ["; \
-	  sed 's/\\/\\\\/g; s/^\([^ ]*\) .*/  "\1",/' $(RELEASE_RESULTS)/5_9_eco_removed.txt; \
-	  grep '__df' $(RELEASE_RESULTS)/5_9_eco_spares.txt | sed 's/^\([^ ]*\) .*/  "\1",/'; \
-	  echo "]"; } > $@
-
-# The patch script on a bad input
-# A list of differences cut short, as the checker writes it by default, must stop the script.
-PATCH_TEST = $(RELEASE_BUILD)/patch_test
-.PHONY: netlist-patch-test
-netlist-patch-test: $(RELEASE_DIFFERENCES)/differences.json $(RELEASE_RESULTS)/6_1_fill.odb
-	@mkdir -p $(PATCH_TEST)
-	@$(PYTHON_EXE) -c "import json, sys; report = json.load(open(sys.argv[1])); \
-	  report['diagnosis']['failing'] = report['diagnosis']['failing'][:16]; json.dump(report, open(sys.argv[2], 'w'))" \
-	  $(RELEASE_DIFFERENCES)/differences.json $(PATCH_TEST)/report.json
-	@if $(PYTHON_EXE) $(PROJECT_DIR)/scripts/netlist_patch.py --changed $(RELEASE_NETLIST) \
-	  --differing $(PATCH_TEST)/report.json --layout $(RELEASE_RESULTS)/5_9_eco_layout.txt \
-	  $(SLOW_LIB_FILES:%=--lib %) --out $(PATCH_TEST)/patch.tcl > $(PATCH_TEST)/patch.log 2>&1; then \
-	  echo "FAIL: the patch script took a cut list of differences"; exit 1; fi
-	@grep 'NETLIST PATCH FAIL' $(PATCH_TEST)/patch.log
-	@echo "PASS: the patch script stopped on a cut list of differences"
-
-# Two-station test of release 1.1 on both releases' synthesized netlists
-# It must pass on the 1.1 netlist and fail on the 1.0 one, whose D5 field still takes shift 4.
-TWOSTATION = $(RELEASE_BUILD)/twostation
-.PHONY: twostation-check
-twostation-check: $(SYNTH_NETLIST_FILES) $(RELEASE_NETLIST) $(RELEASE_SOURCES)/.patched
-	@mkdir -p $(TWOSTATION)
-	@echo "Running the two-station test on the 1.1 and the 1.0 netlist"
-	@$(call netlist_bench,$(RELEASE_SOURCES),$(RELEASE_NETLIST),+test=twostation +period_ns=12.475,$(TWOSTATION)/release_1_1.log); \
-	  $(call netlist_bench,$(RELEASE_SOURCES),$(SYNTH_NETLIST_FILES),+test=twostation +period_ns=12.475,$(TWOSTATION)/release_1_0.log); \
-	  grep -m2 'ERROR two-station' $(TWOSTATION)/release_1_0.log | cut -c1-160; \
-	  grep -h '^BENCH' $(TWOSTATION)/release_1_1.log $(TWOSTATION)/release_1_0.log; \
-	  if grep -q '^BENCH PASS' $(TWOSTATION)/release_1_1.log && grep -q '^BENCH FAIL' $(TWOSTATION)/release_1_0.log \
-	    && grep -q 'ERROR two-station tracks' $(TWOSTATION)/release_1_0.log; then \
-	    echo "TWOSTATION CHECK PASS: the test passes on the 1.1 netlist and fails on the 1.0 netlist"; \
-	  else echo "TWOSTATION CHECK FAIL"; exit 1; fi
-
-RELEASE_FINAL = $(foreach type,gds odb def v sdc,$(RELEASE_RESULTS)/6_final.$(type))
-$(RELEASE_FINAL) &: $(STAMPS)/$(RELEASE_NAME)_final.sha256
-	cp $(RELEASE_RESULTS)/6_1_fill.sdc $(RELEASE_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=$(RELEASE_NAME) do-6_report do-gds
-endif
-
-# Release 1.2
-# A metal-only ECO of the routed 1.1 top, which builds its logic from the spare gates that 1.1
-# placed. The patches in eco/1.2 apply after those of eco/1.1, to a copy of the sources. The
-# layout script starts from the final 1.1 top, and its result is the top's variant release_1_2.
-METAL_NAME = release_1_2
-METAL_DIR = $(PROJECT_DIR)/eco/1.2
-METAL_BUILD = $(PROJECT_DIR)/build/$(METAL_NAME)
-METAL_SOURCES = $(METAL_BUILD)/src
-METAL_STAMPS = $(METAL_BUILD)/stamps
-METAL_PATCHES = $(RELEASE_PATCHES) $(sort $(wildcard $(METAL_DIR)/*.patch))
-METAL_SOURCE_FILES = $(RELEASE_SOURCE_FILES) $(sort $(wildcard $(METAL_DIR)/*.patch))
-
-$(METAL_STAMPS)/sources.sha256: $(METAL_SOURCE_FILES) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(METAL_SOURCE_FILES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(METAL_NAME) sources: inputs changed"; fi
-
-# Apply the patches of both releases to a copy of the sources
-# These are the complete sources of release 1.2, which chip integration takes.
-.PHONY: metal-sources
-metal-sources: $(METAL_SOURCES)/.patched
-
-$(METAL_SOURCES)/.patched: $(METAL_STAMPS)/sources.sha256
-	rm -rf $(METAL_SOURCES)
-	mkdir -p $(METAL_SOURCES)
-	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(PROJECT_DIR)/model $(METAL_SOURCES)/
-	for patch in $(METAL_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(METAL_SOURCES) < $$patch || exit 1; done
-	touch $@
-
-ifeq ($(LEVEL),oshakati_tf)
-METAL_NETLIST = $(METAL_BUILD)/synth/$(DESIGN_NAME).v
-METAL_RESULTS = $(LEVEL_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(METAL_NAME)
-METAL_VERILOG := $(patsubst $(PROJECT_DIR)/rtl/%,$(METAL_SOURCES)/rtl/%,$(VERILOG_FILES))
-METAL_SYNTH_INPUTS = $(METAL_SOURCE_FILES) $(wildcard $(PROJECT_DIR)/constraints/$(LEVEL)/*) \
-  $(PROJECT_DIR)/tools/synth.tcl $(CONFIG) $(LEVEL_INPUTS)
-METAL_ECO_INPUTS = $(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.sdc $(METAL_NETLIST) \
-  $(wildcard $(METAL_DIR)/*.tcl) $(PROJECT_DIR)/scripts/spare_nets.py $(PROJECT_DIR)/flow/common/signoff_timing.tcl \
-  $(CONFIG) $(wildcard $(PROJECT_DIR)/constraints/$(LEVEL)/*)
-METAL_FINAL_INPUTS = $(METAL_RESULTS)/6_1_fill.odb $(METAL_RESULTS)/6_1_fill.sdc $(CONFIG)
-$(foreach stage,synth eco final,$(eval $(call stage_hash,$(METAL_NAME)_$(stage),METAL_$(shell echo $(stage) | tr a-z A-Z)_INPUTS)))
-
-# Synthesize the changed RTL
-$(METAL_NETLIST): SYNTH_OUT = $(METAL_BUILD)/synth
-$(METAL_NETLIST): export VERILOG_FILES = $(METAL_VERILOG)
-$(METAL_NETLIST): $(STAMPS)/$(METAL_NAME)_synth.sha256 $(METAL_SOURCES)/.patched
-	$(run_synthesis)
-
-# Connect the spare gates of the final 1.1 top
-METAL_ECO = export ECO_DIR=$(METAL_DIR) ECO_NETLIST=$(METAL_NETLIST) ECO_STEM=5_9_eco \
-  ECO_SPARE_NETS=$(PROJECT_DIR)/scripts/spare_nets.py PYTHON_EXE=$(PYTHON_EXE)
-.PHONY: metal-eco metal-final metal-generated
-metal-eco: $(METAL_RESULTS)/6_1_fill.odb
-metal-final: $(METAL_RESULTS)/6_final.gds
-
-$(METAL_RESULTS)/6_1_fill.odb $(METAL_RESULTS)/6_1_fill.sdc &: $(STAMPS)/$(METAL_NAME)_eco.sha256
-	mkdir -p $(METAL_RESULTS)
-	cp $(RELEASE_RESULTS)/6_final.odb $(METAL_RESULTS)/5_9_base.odb
-	cp $(RELEASE_RESULTS)/6_final.sdc $(METAL_RESULTS)/5_9_base.sdc
-	$(METAL_ECO); $(ORFS) FLOW_VARIANT=$(METAL_NAME) run RUN_SCRIPT=$(METAL_DIR)/layout.tcl RUN_LOG_NAME_STEM=5_9_eco
-
-# The stage on a result that it must refuse
-# Asked to keep 2 ns of setup slack, which the 1.1 top does not have, the stage must stop with a
-# failure and write no database.
-METAL_TEST_RESULTS = $(LEVEL_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(METAL_NAME)_test
-.PHONY: metal-eco-test
-metal-eco-test: $(METAL_RESULTS)/6_1_fill.odb
-	@rm -rf $(METAL_TEST_RESULTS)
-	@mkdir -p $(METAL_TEST_RESULTS)
-	@cp $(RELEASE_RESULTS)/6_final.odb $(METAL_TEST_RESULTS)/5_9_base.odb
-	@cp $(RELEASE_RESULTS)/6_final.sdc $(METAL_TEST_RESULTS)/5_9_base.sdc
-	@echo "Running the release 1.2 stage with a setup margin of 2 ns"
-	@if ($(METAL_ECO) ECO_SETUP_MARGIN=2; $(ORFS) FLOW_VARIANT=$(METAL_NAME)_test run RUN_SCRIPT=$(METAL_DIR)/layout.tcl \
-	    RUN_LOG_NAME_STEM=5_9_eco > $(METAL_TEST_RESULTS)/stage.log 2>&1); then \
-	  echo "FAIL: the stage passed a result without the margin"; exit 1; fi
-	@grep 'ECO: the patched layout fails' $(METAL_TEST_RESULTS)/stage.log
-	@if [ -f $(METAL_TEST_RESULTS)/6_1_fill.odb ]; then echo "FAIL: the stage wrote a failing database"; exit 1; fi
-	@echo "PASS: the stage stopped on a result without the margin and wrote no database"
-
-# Frozen table of the sign-off configuration
-# The committed copy must equal this one, which sign-off's rebuilt check holds. base_layers holds
-# every cell, fill included, and each layer below mcon; a layer named under layers keeps its wires
-# and vias, so only the metal layers that the change leaves alone are named there.
-METAL_GENERATED = $(METAL_BUILD)/generated
-METAL_FROZEN = $(METAL_GENERATED)/oshakati_tf_1_2.frozen.toml
-metal-generated: $(METAL_FROZEN)
-
-$(METAL_FROZEN): $(METAL_RESULTS)/6_1_fill.odb
-	mkdir -p $(@D)
-	{ echo "# Frozen layout of release 1.2, generated by make from the ECO stage's record of the new register"; \
-	  echo; \
-	  echo "[frozen]"; \
-	  echo 'start = "build/oshakati_tf/results/sky130hd/oshakati_tf/release_1_1/6_final.def"'; \
-	  echo 'keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]'; \
-	  echo 'layers = ["via4", "met5"]'; \
-	  echo 'reason = "the change is routed from mcon to met4, so the metal layers above stay as they were; TRACKS_OFF is a spare flip-flop of release 1.1 whose clock pin the ECO joins to the settings clock, so the clock tree gains it as a sink"'; \
-	  echo "except = ["; \
-	  cut -d' ' -f1 $(METAL_RESULTS)/5_9_eco_register.txt | sed 's/\\/\\\\/g; s/^\(.*\)$$/  "\1",/'; \
-	  echo "]"; } > $@
-
-METAL_FINAL = $(foreach type,gds odb def v sdc,$(METAL_RESULTS)/6_final.$(type))
-$(METAL_FINAL) &: $(STAMPS)/$(METAL_NAME)_final.sha256
-	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=$(METAL_NAME) do-6_report do-gds
-
-# Mask layers of release 1.2 against 1.1
-# The merged GDS files are compared flat, layer by layer, and only mcon and the metal and via
-# layers above it may differ. The inputs and the report can be set on the command line to
-# compare other layouts.
-MASK_BEFORE ?= $(RELEASE_RESULTS)/6_final.gds
-MASK_AFTER ?= $(METAL_RESULTS)/6_final.gds
-MASK_REPORT ?= $(METAL_BUILD)/mask_layers/report.txt
-MASK_LAYERS = $(PYTHON_EXE) $(PROJECT_DIR)/scripts/mask_layers.py --threads 4 --tile 200 \
-  --layer-properties $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
-.PHONY: mask-layers mask-layers-test
-mask-layers: $(MASK_BEFORE) $(MASK_AFTER)
-	@mkdir -p $(dir $(MASK_REPORT))
-	$(MASK_LAYERS) --before $(MASK_BEFORE) --after $(MASK_AFTER) --report $(MASK_REPORT)
-
-# The comparison on a bad input
-# One cell of the 1.1 top moved by one placement site must fail it on the base layers.
-MASK_TEST = $(METAL_BUILD)/mask_layers_test
-SITE_WIDTH := $(shell awk '/^SITE unithd$$/ {site = 1} site && /SIZE/ {print $$2; exit}' $(KIT_TECH_LEF))
-mask-layers-test: $(MASK_BEFORE)
-	@mkdir -p $(MASK_TEST)
-	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/shift_cell.py --gds $(MASK_BEFORE) --cell sky130_fd_sc_hd__nand2_1 \
-	  --distance $(SITE_WIDTH) --out $(MASK_TEST)/moved.gds
-	@if $(MASK_LAYERS) --before $(MASK_BEFORE) --after $(MASK_TEST)/moved.gds --report $(MASK_TEST)/report.txt; then \
-	  echo "FAIL: the mask layer comparison passed a cell moved by one site"; exit 1; fi
-	@grep -q '^MASK LAYERS FAIL: base layers changed: .*65/20 diff.drawing.*66/20 poly.drawing' $(MASK_TEST)/report.txt \
-	  || { echo "FAIL: the mask layer comparison did not fail on the moved cell's diffusion and poly"; exit 1; }
-	@echo "PASS: the mask layer comparison failed on a cell moved by one site"
-
-# TRACKS_OFF tests of release 1.2 on the netlists of both releases
-# They must fail on the routed 1.1 top, which ignores CONTROL bit 8 and reads REVISION 0, and
-# pass on the synthesized and the routed 1.2 top. The routed netlists are read as they stand, so
-# the check never starts a layout stage, and a missing one fails it.
-TRACKS_OFF_TESTS = tracks_registers tracks_off tracks_timing tracks_reset
-TRACKS_OFF_CHECK = $(METAL_BUILD)/tracks_off
-.PHONY: tracks-off-check
-tracks-off-check: $(METAL_NETLIST) $(METAL_SOURCES)/.patched
-	@mkdir -p $(TRACKS_OFF_CHECK)
-	@echo "Running the TRACKS_OFF tests on the routed 1.1 top and the synthesized and routed 1.2 top"
-	@failed=""; \
-	for netlist in release_1_1:$(RELEASE_RESULTS)/6_final.v synth_1_2:$(METAL_NETLIST) release_1_2:$(METAL_RESULTS)/6_final.v; do \
-	  name=$${netlist%%:*}; file=$${netlist#*:}; \
-	  if [ ! -f $$file ]; then echo "$$name: no netlist $$file"; failed="$$failed $$name"; continue; fi; \
-	  for test in $(TRACKS_OFF_TESTS); do \
-	    log=$(TRACKS_OFF_CHECK)/$${name}_$$test.log; \
-	    $(call netlist_bench,$(METAL_SOURCES),$$file,+test=$$test +period_ns=12.475,$$log); status=$$?; \
-	    echo "$$name $$test: $$(grep -h '^BENCH' $$log || echo 'no verdict'), exit $$status"; \
-	    if [ $$name = release_1_1 ]; then \
-	      grep -m2 -E 'ERROR .*(TRACKS_OFF|REVISION|bit 8)' $$log | cut -c1-160; \
-	      grep -q '^BENCH FAIL' $$log && grep -q -E 'ERROR .*(TRACKS_OFF|REVISION|bit 8)' $$log \
-	        || failed="$$failed $$name:$$test"; \
-	    else \
-	      [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log \
-	        || failed="$$failed $$name:$$test"; \
-	    fi; \
-	  done; \
-	done; \
-	if [ -n "$$failed" ]; then echo "TRACKS OFF CHECK FAIL:$$failed"; exit 1; fi; \
-	echo "TRACKS OFF CHECK PASS: the tests fail on the routed 1.1 top and pass on the synthesized and routed 1.2 top"
-endif
-
 # Generated sign-off configuration of the partition
 # The committed copies in signoff/ must equal these, which sign-off's rebuilt check holds.
 # The feed points come from the top's floorplan, where its met5 straps cross the partition.
@@ -658,22 +351,18 @@ floorplan-check-test:
 
 # Continuous integration
 # Function checks of both levels, both levels through placement with the partition's
-# equivalence, the early sign-off of each placed level and the floorplan checks.
+# equivalence, the early sign-off of each placed level and the floorplan and table port checks.
 .PHONY: ci ci-function ci-top
 ci: ci-function ci-seg_finder ci-top
 	@$(call timed,$(MAKE) generated && signoff run signoff/seg_finder.toml --only rebuilt --out build/ci/seg_finder_rebuilt,generated sign-off configuration)
 	@$(call timed,$(level_make) LEVEL=seg_finder floorplan-check,partition floorplan check)
 	@$(call timed,$(level_make) LEVEL=oshakati_tf floorplan-check,top floorplan check)
 	@$(call timed,$(MAKE) floorplan-check-test,floorplan check on planted faults)
-	@$(call timed,$(MAKE) table-port-check BENCH_SOURCES=$(METAL_SOURCES),table port check)
-	@$(call timed,$(MAKE) table-port-check-test BENCH_SOURCES=$(METAL_SOURCES),table port check on a planted fault)
-	@$(call timed,$(level_make) LEVEL=oshakati_tf twostation-check,two-station test on both releases' netlists)
+	@$(call timed,$(MAKE) table-port-check,table port check)
+	@$(call timed,$(MAKE) table-port-check-test,table port check on a planted fault)
 
-# The function checks run on the sources of release 1.2, the 1.0 sources with the patches of
-# 1.1 and 1.2.
 ci-function:
-	@$(call timed,$(MAKE) release-sources metal-sources,release sources)
-	@$(call timed,signoff run signoff/oshakati_tf_1_2.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out build/ci/oshakati_tf_1_2,top function)
+	@$(call timed,signoff run signoff/oshakati_tf.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out build/ci/oshakati_tf,top function)
 	@$(call timed,signoff run signoff/seg_finder.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out build/ci/seg_finder,partition function)
 
 ci-top:
@@ -681,44 +370,51 @@ ci-top:
 	@$(call timed,$(level_make) LEVEL=oshakati_tf early,top early sign-off)
 
 # Whole sign-off of every level
-# Builds both levels to GDS, the partition first since the top reads its views, then the
-# releases' ECOs of the top and the generated sign-off configuration. It then runs the sign-off
-# command on each level, the own checks on the routed layouts and the hand-off views, goes on
-# past a failed check so that every result is seen, and fails at the end if any did.
-# SIGNOFF_FLAGS=--release runs the release bars. make signoff signs off release 1.2, with the
-# mask comparison against 1.1 and the TRACKS_OFF tests on both releases' netlists; make
-# signoff-1.1 and make signoff-1.0 rebuild and sign off the earlier releases as they were released.
+# Builds both levels to GDS, the partition first since the top reads its views, and the
+# generated sign-off configuration. It then runs the sign-off command on each level, the own
+# checks on the routed layouts and the hand-off views, goes on past a failed check so that every
+# result is seen, and fails at the end if any did. SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
-.PHONY: signoff signoff-1.1 signoff-1.0 layouts
+.PHONY: signoff layouts
 layouts:
 	$(level_make) LEVEL=seg_finder final
 	$(level_make) LEVEL=seg_finder abstract
 	$(level_make) LEVEL=oshakati_tf final
 	$(MAKE) generated
 
-# $(1) partition release, $(2) top configuration, $(3) top variant, $(4) release, $(5) more checks
-define whole_signoff
-	@failed=""; \
-	signoff run signoff/seg_finder.toml -D release=$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed seg_finder-signoff"; \
-	signoff run $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed oshakati_tf-signoff"; \
-	$(level_make) LEVEL=seg_finder checks || failed="$$failed seg_finder-checks"; \
-	$(level_make) LEVEL=oshakati_tf TOP_VARIANT=$(3) checks || failed="$$failed oshakati_tf-checks"; \
-	$(MAKE) TOP_VARIANT=$(3) views || failed="$$failed views"; \
-	for check in $(5); do $(level_make) LEVEL=oshakati_tf $$check || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
-	echo "MAKE SIGNOFF PASS: both levels of release $(4) signed off, own checks passed, views built"
-endef
-
 signoff: layouts
-	$(MAKE) release-sources metal-sources
-	$(level_make) LEVEL=oshakati_tf release-final metal-final metal-generated
-	$(call whole_signoff,_1_1,signoff/oshakati_tf_1_2.toml,$(METAL_NAME),1.2,mask-layers tracks-off-check)
+	@failed=""; \
+	signoff run signoff/seg_finder.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed seg_finder-signoff"; \
+	signoff run signoff/oshakati_tf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed oshakati_tf-signoff"; \
+	$(level_make) LEVEL=seg_finder checks || failed="$$failed seg_finder-checks"; \
+	$(level_make) LEVEL=oshakati_tf checks || failed="$$failed oshakati_tf-checks"; \
+	$(MAKE) views || failed="$$failed views"; \
+	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; \
+	echo "MAKE SIGNOFF PASS: both levels signed off, own checks passed, views built"
 
-signoff-1.1: layouts
-	$(MAKE) release-sources
-	$(level_make) LEVEL=oshakati_tf release-final release-generated
-	$(call whole_signoff,_1_1,signoff/oshakati_tf_1_1.toml,$(RELEASE_NAME),1.1)
+# Releases 1.0, 1.1 and 1.2
+# Their layouts are ECOs of the 1.0 layouts, built in a tree of their own whose make steps apply
+# the patches of 1.1 and 1.2 to the 1.0 sources. That tree is the commit below. Each target
+# exports it from the repository's history into build/release_1x/tree, once, and runs that
+# tree's own target there; its sign-off checks the record against that tree's runs/signoff.csv.
+# A clone without the commit (shallow, or an archive) stops here: clone in full.
+RELEASE_1X_COMMIT = 7c993f221bea5e1a7e0f8d9a4ea40f8a930d14af
+RELEASE_1X_TREE = $(PROJECT_DIR)/build/release_1x/tree
+RELEASE_1X_TARGET_1.2 = signoff
+RELEASE_1X_TARGET_1.1 = signoff-1.1
+RELEASE_1X_TARGET_1.0 = signoff-1.0
+.PHONY: release-1x-tree signoff-1.2 signoff-1.1 signoff-1.0
+release-1x-tree:
+	@commit=$$(git -C $(PROJECT_DIR) rev-parse --verify -q "$(RELEASE_1X_COMMIT)^{commit}") \
+	  || { echo "RELEASE 1.X FAIL: this clone lacks commit $(RELEASE_1X_COMMIT), the build tree of releases 1.0 to 1.2; it needs a full clone"; exit 1; }; \
+	if [ "$$(cat $(RELEASE_1X_TREE)/.commit 2>/dev/null)" != "$$commit" ]; then \
+	  rm -rf $(RELEASE_1X_TREE) && mkdir -p $(RELEASE_1X_TREE) \
+	  && git -C $(PROJECT_DIR) archive $$commit | tar -x -C $(RELEASE_1X_TREE) \
+	  && echo $$commit > $(RELEASE_1X_TREE)/.commit && echo "Exported $$commit into $(RELEASE_1X_TREE)"; \
+	else echo "Build tree of releases 1.x: $$commit in $(RELEASE_1X_TREE)"; fi
 
-signoff-1.0: layouts
-	$(call whole_signoff,,signoff/oshakati_tf.toml,base,1.0)
+# The tree's make starts with a clean environment, so that no setting of this one reaches it.
+signoff-1.2 signoff-1.1 signoff-1.0: signoff-%: release-1x-tree
+	cd $(RELEASE_1X_TREE) && env -i PATH="$$PATH" HOME="$$HOME" $${TMPDIR:+TMPDIR="$$TMPDIR"} \
+	  $(MAKE) $(RELEASE_1X_TARGET_$*) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" NUM_CORES=$(NUM_CORES)

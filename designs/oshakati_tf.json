@@ -65,14 +65,16 @@
     "plusargs": [
       "+test=workload",
       "+test=sweep",
-      "+test=review",
+      "+test=cases",
       "+test=classes",
       "+test=collide",
       "+test=config",
       "+test=markers",
+      "+test=twostation",
       "+test=reset +verilator+rand+reset+1",
       "+test=transfer +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=registers +verilator+rand+reset+2 +verilator+seed+3"
+      "+test=registers +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=tracks +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/specification.rst",

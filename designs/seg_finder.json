@@ -59,6 +59,7 @@
       "+test=collide",
       "+test=config",
       "+test=markers",
+      "+test=twostation",
       "+test=reset +verilator+rand+reset+1",
       "+test=transfer +verilator+rand+reset+2 +verilator+seed+11",
       "+test=registers +verilator+rand+reset+2 +verilator+seed+3"

@@ -1,4 +1,4 @@
-# Sign-off configuration of the top level, release 1.0
+# Sign-off configuration of the top level
 
 include = ["signoff/oshakati_tf.limits.toml", "signoff/oshakati_tf.common.toml"]
 design = "designs/oshakati_tf.json"

@@ -1,12 +1,7 @@
 # Sign-off configuration of the station partition
 
 include = ["signoff/seg_finder.limits.toml", "signoff/seg_finder.budgets.toml", "signoff/seg_finder.feeds.toml"]
-design = "designs/seg_finder$release.json"
-
-# Release whose bench runs around the partition: "_1_1" for release 1.1, empty for 1.0
-# The partition's layout is the same in both releases; the top's RTL and bench around it differ.
-[vars]
-release = "_1_1"
+design = "designs/seg_finder.json"
 
 # Kit memories of the top level, which the top's testbench runs around the partition
 

@@ -58,6 +58,9 @@ package tf_pkg;
   localparam logic [15:0] ADDR_COORD_BASE = 16'h1000;
   localparam logic [15:0] ADDR_PT_BASE = 16'h2000;
 
+  // Metal-only change count, read in INFO
+  localparam int REVISION = 1;
+
   // Reset values
   localparam logic [2:0] MIN_LAYERS_RESET = 3'd4;
 

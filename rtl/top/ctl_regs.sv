@@ -19,6 +19,7 @@ module ctl_regs import tf_pkg::*; (
   output logic [STRAIGHT_PATTERNS-1:0] straight_en,
   output logic [1:0] reference_station,
   output logic [STATIONS-1:0] station_mask,
+  output logic tracks_off,
   input  logic [STATIONS-1:0] station_first,
 
   // Table port 0
@@ -153,11 +154,13 @@ module ctl_regs import tf_pkg::*; (
       pattern_en <= '1;
       min_layers <= MIN_LAYERS_RESET;
       straight_en <= '1;
+      tracks_off <= 1'b0;
     end else begin
       case (request_addr[1:0])
         ADDR_CONTROL[1:0]: begin
           reference_station <= request_wdata[1:0];
           station_mask <= request_wdata[7:4];
+          tracks_off <= request_wdata[8];
         end
         ADDR_PATTERN_EN[1:0]: begin
           pattern_en <= request_wdata[BEND_PATTERNS-1:0];
@@ -187,12 +190,12 @@ module ctl_regs import tf_pkg::*; (
   // Read data
   always_comb begin
     case (request_addr)
-      ADDR_CONTROL: register_value = {24'd0, station_mask, 2'd0, reference_station};
+      ADDR_CONTROL: register_value = {23'd0, tracks_off, station_mask, 2'd0, reference_station};
       ADDR_PATTERN_EN: register_value = {{(32-BEND_PATTERNS){1'b0}}, pattern_en};
       ADDR_MIN_LAYERS: register_value = {29'd0, min_layers};
       ADDR_STRAIGHT_EN: register_value = {{(32-STRAIGHT_PATTERNS){1'b0}}, straight_en};
       ADDR_STATUS: register_value = {{(32-STATIONS){1'b0}}, status};
-      ADDR_INFO: register_value = {24'd0, 4'(STRAIGHT_PATTERNS), 4'(BEND_PATTERNS)};
+      ADDR_INFO: register_value = {20'd0, 4'(REVISION), 4'(STRAIGHT_PATTERNS), 4'(BEND_PATTERNS)};
       default: register_value = '0;
     endcase
   end

@@ -47,6 +47,7 @@ module oshakati_tf import tf_pkg::*; (
   logic [STRAIGHT_PATTERNS-1:0] straight_en;
   logic [1:0] reference_station;
   logic [STATIONS-1:0] station_mask;
+  logic tracks_off;
 
   logic capture;
   logic read_seg0;
@@ -348,6 +349,7 @@ module oshakati_tf import tf_pkg::*; (
     .conv_theta(conv_theta),
     .conv_zone(conv_zone),
     .conv_straight_en(conv_straight_en),
+    .tracks_off(tracks_off),
     .pt_rd_en(pt_rd_en),
     .pt_rd_addr(pt_rd_addr),
     .pt_rd_data(pt_rd_data),
@@ -437,6 +439,7 @@ module oshakati_tf import tf_pkg::*; (
     .straight_en(straight_en),
     .reference_station(reference_station),
     .station_mask(station_mask),
+    .tracks_off(tracks_off),
     .station_first(seg_first),
     .table_addr(table_addr),
     .table_wdata(table_wdata),

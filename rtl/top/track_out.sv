@@ -7,6 +7,7 @@ module track_out
   input  logic rst_n,
   input  logic scan_en,
   input  logic track_first,
+  input  logic tracks_off,
   input  logic [TRACKS-1:0] track_valid,
   input  logic [TRACKS-1:0][PHI_BITS-1:0] track_phi,
   input  logic [TRACKS-1:0][THETA_BITS-1:0] track_theta,
@@ -21,6 +22,7 @@ module track_out
   localparam int FIELD_BITS = TRACK_BITS - TRK_PHI_LSB;
 
   logic load_enable;
+  logic [TRACKS-1:0] load_valid;
   logic load_clk;
   logic [TRACKS-1:0][7:0] pt;
   logic [TRACKS-1:0][FIELD_BITS-1:0] field;
@@ -35,6 +37,9 @@ module track_out
     .gated_clk(load_clk)
   );
 
+  // Send every slot of a load empty while TRACKS_OFF is set
+  assign load_valid = track_valid & {TRACKS{!tracks_off}};
+
   // Clear the pT of an empty or invalid slot before the register, so that every track port is
   // driven by a flop. The table data comes after the falling edge, and one gate fits in the half
   // cycle that is left.
@@ -44,10 +49,10 @@ module track_out
       field <= '0;
       pt <= '0;
     end else begin
-      trk_valid <= track_valid;
+      trk_valid <= load_valid;
       for (int t = 0; t < TRACKS; t++) begin
-        field[t] <= track_valid[t] ? {track_zone[t], track_mask[t], track_theta[t], track_phi[t]} : '0;
-        pt[t] <= pt_rd_data[8*t +: 8] & {8{track_valid[t]}};
+        field[t] <= load_valid[t] ? {track_zone[t], track_mask[t], track_theta[t], track_phi[t]} : '0;
+        pt[t] <= pt_rd_data[8*t +: 8] & {8{load_valid[t]}};
       end
     end
   end

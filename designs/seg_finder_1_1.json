@@ -1,86 +1,0 @@
-{
-  "top": "seg_finder",
-  "files": [
-    "build/release_1_1/src/rtl/pkg/tf_pkg.sv",
-    "build/release_1_1/src/rtl/lib/clock_gate.sv",
-    "build/release_1_1/src/rtl/seg_finder/ghost_cancel.sv",
-    "build/release_1_1/src/rtl/seg_finder/hit_capture.sv",
-    "build/release_1_1/src/rtl/seg_finder/hit_stretch.sv",
-    "build/release_1_1/src/rtl/seg_finder/pattern_match.sv",
-    "build/release_1_1/src/rtl/seg_finder/seg_finder.sv",
-    "build/release_1_1/src/rtl/seg_finder/seg_select.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 12.475,
-      "target_ns": 12.475
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "bench": {
-    "top": "tb_oshakati_tf",
-    "files": [
-      "build/release_1_1/src/rtl/lib/ram_1024x8.sv",
-      "build/release_1_1/src/rtl/lib/ram_256x32.sv",
-      "build/release_1_1/src/rtl/lib/reset_sync.sv",
-      "build/release_1_1/src/rtl/lib/sync_2ff.sv",
-      "build/release_1_1/src/rtl/top/coord_lut.sv",
-      "build/release_1_1/src/rtl/top/ctl_bridge.sv",
-      "build/release_1_1/src/rtl/top/ctl_port.sv",
-      "build/release_1_1/src/rtl/top/ctl_regs.sv",
-      "build/release_1_1/src/rtl/top/oshakati_tf.sv",
-      "build/release_1_1/src/rtl/top/pt_assign.sv",
-      "build/release_1_1/src/rtl/top/track_out.sv",
-      "build/release_1_1/src/rtl/top/zone_image.sv",
-      "build/release_1_1/src/rtl/top/zone_match.sv",
-      "build/release_1_1/src/rtl/top/zone_merge.sv",
-      "build/release_1_1/src/rtl/top/zone_path.sv",
-      "build/release_1_1/src/rtl/top/zone_select.sv",
-      "build/release_1_1/src/model/tf_model.sv",
-      "build/release_1_1/src/tb/tf_bench_pkg.sv",
-      "build/release_1_1/src/tb/tb_oshakati_tf.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 10,
-    "timescale": "1ns/1ps",
-    "instance": "dut.u_seg1",
-    "plusargs": [
-      "+test=workload",
-      "+test=sweep",
-      "+test=review",
-      "+test=classes",
-      "+test=collide",
-      "+test=config",
-      "+test=markers",
-      "+test=twostation",
-      "+test=reset +verilator+rand+reset+1",
-      "+test=transfer +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=registers +verilator+rand+reset+2 +verilator+seed+3"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/release_1_1/src/model/tf_model.sv",
-  "macros": [],
-  "platform": "sky130hd",
-  "flow": {
-    "config": "flow/seg_finder/config.mk",
-    "sdc": [
-      "constraints/seg_finder/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_cycles_per_image",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
