@@ -367,3 +367,87 @@ Release 1.1 was read again before release 1.2. These points were fixed in 1.2.
        in the comparator against slot 3, not slots 2, 4, 6 or 7 as first
        argued.
      - Bench run ``cases`` (review and ranks); run ``mutants_2``.
+
+Review of the release 2.0 plan
+------------------------------
+
+Release 2.0 is a new set of base layers for both levels with the function of 1.2, fewer cells
+and less power. These points were raised against its plan and against the 1.2 work before it.
+Rows P2 to P6 concern the 2.0 layouts; their runs are still to be made, and the README lists
+them as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E8
+     - The 1.2 plan asked the frozen check to name mcon to met4 under
+       ``layers``. Sign-off freezes the wires of every layer named there, so
+       that list would have forbidden the change itself.
+     - medium
+     - ``layers`` names via4 and met5, whose wires stay; the per-layer GDS
+       comparison lists the layers that changed.
+     - Runs ``release_1_2`` and ``release_1_2_repeat``: frozen passes, the
+       mask comparison shows mcon to met4 changed.
+   * - P1
+     - ``make signoff-1.2`` exports a commit from history, which a shallow
+       clone or an archive lacks. Without a lock beside the exported tree,
+       sign-off reads lock as not applicable.
+     - high
+     - The 1.x targets export one build tree (``7c993f2``) and stop, naming
+       the commit, when the clone lacks it. The README says they need a full
+       clone. The record check runs against that tree's own run table.
+     - ``make signoff-1.1`` and ``signoff-1.0`` from the fold's commit
+       (runs ``release_1_1_export``, ``release_1_export``); a clone of depth
+       1 stops with the commit named.
+   * - P2
+     - Both SRAM views charge the same clock energy on every edge, selected
+       or not, so gating idle memory clocks would cut about 12.9 mW from
+       sign-off's figure with no logic changed and no known gain in silicon.
+     - high
+     - The power target counts the standard cells of both levels, the
+       macros' own power taken out. Any SRAM clock gating is reported apart,
+       as an estimate resting on the typical-only view.
+     - Recovery record: power by kind, the SRAM term apart (release 2.0).
+   * - P3
+     - The outlines shrink with the cells at 50% utilization, so the
+       partition's footprint and the ``clk`` pin move against the chip's
+       clock spine, while the outlines fixed at 1.0 stay in the limits.
+     - medium
+     - The die limits are maxima and pass. The integration notes give the
+       new footprints and the new ``clk`` pin position.
+     - Floorplan check at 50%; integration notes (release 2.0).
+   * - P4
+     - The top's baseline of 39,267 placed cells includes its 460 spares, so
+       a limit of 10% taken from it would pass a top only 9.0% smaller.
+     - medium
+     - Baselines without spares: top 38,807 (limit 34,926), partition 24,506
+       (limit 22,055).
+     - Recovery record: cells by kind, spares apart.
+   * - P5
+     - A chain count derived again from fewer flops would change the scan
+       ports of both levels.
+     - medium
+     - Chain counts and scan ports stay as in 1.2 (72 chains).
+     - Scan shift check: 72 chains (release 2.0).
+   * - P6
+     - Hold cells caused by skew, clock-tree cells and new clock gates only
+       show after the clock tree. Judged at placement, their effect on
+       insertion, skew and the half-cycle SRAM reads is missed.
+     - medium
+     - Clock and hold changes are judged after the clock tree, on flat
+       insertion, skew, hold cells and SRAM read slack.
+     - Recovery record: figures after the clock tree for each such change.
+   * - P7
+     - Folded alone, the sources would break the 1.1 and 1.2 make steps,
+       which apply their patches to RTL that already holds them.
+     - medium
+     - The fold lands together with the export targets, and the patches
+       stay in the exported tree only.
+     - CI at the fold's commit; ``make signoff-1.1`` and ``signoff-1.0``
+       from it.

@@ -29,20 +29,25 @@ Release 1.1 keeps the 1.0 outline, pins, pin order, clock tree and the place of 
 cell, which sign-off's frozen check holds. Its views replace those of 1.0 one for one, and
 only the timing and power figures of the pT logic move. Release 1.2 keeps every cell of
 1.1, fill included, and every layer below mcon; only mcon and the metal and via layers up
-to met4 change. Its views replace those of 1.1 one for one. ``make signoff`` builds and
-signs off 1.2, and ``make signoff-1.1`` and ``make signoff-1.0`` rebuild and sign off the
-earlier releases as released. ``make metal-sources`` writes the complete 1.2 RTL, model and
-testbench to ``build/release_1_2/src/``; take these for chip integration.
+to met4 change. Its views replace those of 1.1 one for one.
+
+The sources in ``rtl/``, ``model/`` and ``tb/`` are the complete 1.2 sources: the changes of
+1.1 and 1.2 are folded in, and the folded RTL synthesizes to netlists equal to those of 1.2
+(run ``fold_1``). Take these for chip integration. Releases 1.0, 1.1 and 1.2 themselves are
+built by their own tree, commit ``7c993f2``: ``make signoff-1.2``, ``make signoff-1.1`` and
+``make signoff-1.0`` export it into ``build/release_1x/tree`` and rebuild and sign off that
+release as released, with its views in that tree's ``build/``. These targets need a full
+clone of the repository, since a shallow clone lacks the commit.
 
 Views
 -----
 
-``make signoff`` builds the hand-off views of both levels from a clean
-checkout, the partition's into ``build/seg_finder/abstract/`` and the 1.2
-top's into ``build/oshakati_tf/abstract_release_1_2/``. ``make
-TOP_VARIANT=release_1_2 views`` builds them alone once the layouts stand, and
-``make TOP_VARIANT=release_1_1 views`` and ``make views`` build the 1.1 and 1.0
-tops' into ``abstract_release_1_1/`` and ``abstract/``.
+``make signoff-1.2`` builds the hand-off views of both levels of 1.2 from a clean
+checkout, the partition's into ``build/release_1x/tree/build/seg_finder/abstract/`` and the
+top's into ``build/release_1x/tree/build/oshakati_tf/abstract_release_1_2/``. At the project's
+own root, ``make signoff`` and ``make views`` build the views of the layouts that the
+committed sources give (release 2.0 once it is signed off) into ``build/seg_finder/abstract/``
+and ``build/oshakati_tf/abstract/``.
 
 =============================== ============================================
 file                            content

@@ -29,36 +29,36 @@ via4 and met5 unchanged) and `equiv` proved it equal to the synthesized 1.2 RTL.
 In the same run the project's own checks passed on the 1.2 layout, the views
 were built, the mask comparison with 1.1 found only mcon to met4 changed, and
 the TRACKS_OFF tests failed on the routed 1.1 top and passed on the synthesized
-and routed 1.2 top. `signoff/pending` is empty. Every figure below comes from
-that run unless it names another. The commits after `13fa1ce` add records and
-documents only.
+and routed 1.2 top. Every figure below comes from that run unless it names
+another.
 
-Release 1.2 is made as a block owner makes a change after the base layers are
-taped out. The 1.0 sources and stages stay as released, and the RTL and bench
-changes of 1.1 and 1.2 are patches in `eco/1.1/` and `eco/1.2/`, which make
-applies to a copy (`make metal-sources` writes the complete 1.2 sources in
-`build/release_1_2/src/`; these are what chip integration takes). The ECO
-stage (`eco/1.2/layout.tcl`) starts from the final 1.1 top, which make rebuilds
-from committed files. It finds the nets that the new logic reads by simulation
-of the 1.1 layout, takes the nearest free spare of each kind, stitches the new
-register into a `clk` chain between two settings registers on the settings
-clock gate, and routes the 32 changed nets again. No cell is added, removed,
-moved or resized, fill included (run `release_eco_2`):
+That build did not always repeat: on a loaded machine the 1.1 ECO's list of
+changed registers came back incomplete, and a second make took the stale list
+as done. The step now proves its list complete and leaves nothing when it fails
+(run `differences_repeat`, 30 runs, the same 96 registers each time). With that
+fix, commit `7c993f2` built and signed off 1.2 again from a clean clone with the
+figures of `release_1_2` and sign-off's record check passing (run
+`release_1_2_repeat`, 50 minutes; lock not applicable there, since no lock
+stands beside such a clone). `7c993f2` is the build tree of releases 1.0 to 1.2.
 
-| patch (sign-off's frozen check) | value |
-|---|---|
-| cells added, removed, resized, moved | 0, 0, 0, 0 |
-| nets rerouted | 51 (the stage changed 32; the router moves neighbours) |
-| spares joined | 13 of 460 (control 9, track output 3, zone logic 1) |
-| mask layers changed (`make LEVEL=oshakati_tf mask-layers`) | mcon, met1, via, met2, via2, met3, via3, met4; none below mcon, none above met4 |
+Since then the sources have moved on. The changes of 1.1 and 1.2 are folded
+into `rtl/`, `model/` and `tb/`, which are now exactly the 1.2 sources (run
+`fold_1`: identical synthesized netlists at both levels, the equivalence checker
+exit 0, the bench passing in CI). Releases 1.0 to 1.2 are rebuilt by exporting
+their build tree from the repository's history: `make signoff-1.2`,
+`make signoff-1.1` and `make signoff-1.0` copy `7c993f2` into
+`build/release_1x/tree` and run that tree's own target there, so each
+reproduces its release with the record check against that tree's
+`runs/signoff.csv`. **These targets need a full clone**; a shallow clone stops
+with the commit named. From the fold's commit, `make signoff-1.1` and `make
+signoff-1.0` gave SIGNOFF PASS at both levels (runs `release_1_1_export` and
+`release_1_export`, see below for their state).
 
-`make signoff-1.1` and `make signoff-1.0` rebuild and sign off releases 1.1 and
-1.0 as released, from the same commit: in the clone of `release_1_2` they gave
-SIGNOFF PASS at both levels with the figures of `release_1_1` and `release_1`,
-sign-off's record check included (runs `release_1_1_repeat`, 43 minutes, and
-`release_1_repeat_2`, 37 minutes; `runs/release_repeats_2.rst`). The documents
-cite releases by commit and run; no tag is used. CI (`.ci/run` on a clean clone
-of `57e44b4` with an empty HOME) passed in 1,129 s.
+Release 2.0, a power and area recovery of both levels with the function of 1.2,
+is in work and not yet signed off; `make signoff` at the project's root builds
+and signs off the layouts of the committed sources, which is where 2.0 will be
+made. Its targets and open items are listed under State. CI (`.ci/run` on a
+clean clone of the fold's commit with an empty HOME) passed in 955 s.
 
 ## Targets and results
 
@@ -124,6 +124,29 @@ Closed:
   finds its result failing stops and writes no database
   (`make LEVEL=oshakati_tf metal-eco-test`).
 - The hand-off views of both levels.
+- A 1.x build that repeats: the list of changed registers is proved complete
+  on every run, a failed step leaves no result, and 1.2 was signed off again
+  from a clean clone with its recorded figures (`runs/differences_repeat.rst`,
+  `runs/release_1_2_repeat.rst`).
+- The fold of the 1.1 and 1.2 sources, with the bench and model equal to the
+  specification's locked copies (`runs/fold_1.rst`), and the export targets of
+  releases 1.0 to 1.2.
+
+Open for release 2.0 (specification, Release 2.0; physical plan):
+- Nothing of the recovery itself is done yet: the measurement of 1.2 by unit and
+  kind (a first table is in the physical plan's recovery baseline, if present),
+  the recovery plan and its review, the RTL and flow changes, the spares of the
+  partition, the new outlines, sign-off's extraction in every stage and in the
+  hand-off SPEF, the partition budgets derived again, the lockstep of 1.2
+  against 2.0, and the 2.0 release run.
+- Targets of 2.0 against `release_1_2`, none met yet: standard-cell power of
+  both levels 50.0 mW (4 x 8.04 plus the top's 113.40 less 95.54 of SRAM
+  macros), at least 10% lower; placed cells of the partition 24,506, at most
+  22,055; of the top without its 460 spares 38,807, at most 34,926; setup
+  slack at ss at least +0.5 ns at each level and flat; every other target kept.
+- `make signoff` at the project's root now builds the folded sources with the
+  1.0 flow; it has not been run at this commit, and its layouts are not a
+  release.
 
 Open and known weaknesses:
 - The mutants that sign-off counts as survivors at the top (2, 18, 96, 104) and
@@ -137,7 +160,11 @@ Open and known weaknesses:
 - The 1.1 ECO's global routes left 12 gcell edges one track over the adjusted
   capacity, where the 1.0 stages stop on any; detailed routing ended clean.
 - The 1.1 stage's new stop on a failing result was not run on a failing input;
-  the 1.2 stage's was (`metal-eco-test`).
+  the 1.2 stage's was (`metal-eco-test` in the 1.x build tree).
+- The checker's diagnosis leaves points undecided under load; the proof
+  round that now completes the list was seen to need one round in every run,
+  but a change with more differing points than found at first would need more,
+  and the step allows four.
 - REVISION reads 0 on both 1.0 and 1.1, so those two cannot be told apart by
   register (integration notes, Table reload).
 - The 1.0 stages and the hand-off SPEF still extract with the router's own
@@ -168,35 +195,31 @@ versions and the step that each runs are in [tools/README.rst](tools/README.rst)
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | function checks, coverage and mutants of both levels on the 1.2 sources, the partition through placement with its equivalence checks, early sign-off of both levels, the generated sign-off configuration, the floorplan and table port checks and their planted-fault tests, the two-station test on both releases' netlists |
-| `make signoff` | release 1.2: both levels to GDS, the ECOs of 1.1 and 1.2 on the top, the sign-off of each level, the own checks, the views, the mask layer comparison with 1.1 and the TRACKS_OFF tests (`SIGNOFF_FLAGS=--release` for the release bars) |
-| `make signoff-1.1` | release 1.1 as released: the same steps up to the 1.1 ECO, with the 1.1 bench and the 1.1 top |
-| `make signoff-1.0` | release 1.0 as released: the same steps without the ECOs, with the 1.0 bench and the 1.0 top |
-| `make metal-sources` | the complete 1.2 sources for chip integration: the committed RTL, model and bench with the patches of `eco/1.1/` and `eco/1.2/`, in `build/release_1_2/src/` |
-| `make release-sources` | the 1.1 sources: the committed RTL, model and bench with the patches of `eco/1.1/` |
+| `make ci` | lock, function checks, coverage and mutants of both levels on the committed sources, the partition through placement with its equivalence checks, early sign-off of both levels, the generated sign-off configuration, the floorplan and table port checks and their planted-fault tests |
+| `make signoff` | both levels of the committed sources to GDS, the sign-off of each level, the own checks and the views (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff-1.2` | release 1.2 as released, in its exported build tree: both levels, the ECOs of 1.1 and 1.2, sign-off, own checks, views, the mask comparison and the TRACKS_OFF tests (needs a full clone) |
+| `make signoff-1.1`, `make signoff-1.0` | releases 1.1 and 1.0 as released, in the same tree (needs a full clone) |
 | `make LEVEL=seg_finder final abstract` | the partition to GDS and its views for the top |
-| `make LEVEL=oshakati_tf final` | the 1.0 top to GDS |
-| `make LEVEL=oshakati_tf release-final` | the 1.1 top: the 1.1 synthesis, the ECO stage on the routed 1.0 top and its GDS |
-| `make LEVEL=oshakati_tf metal-final` | the 1.2 top: the 1.2 synthesis, the metal-only ECO stage on the final 1.1 top and its GDS |
-| `make LEVEL=oshakati_tf [TOP_VARIANT=release_1_2] checks` | the own checks on the routed layouts, flat timing included |
-| `make LEVEL=oshakati_tf mask-layers` | the merged GDS of 1.1 and 1.2 compared layer by layer; fails when a layer below mcon differs (`-test` moves one cell) |
-| `make LEVEL=oshakati_tf tracks-off-check` | the TRACKS_OFF tests on the routed 1.1 top (must fail) and the synthesized and routed 1.2 top (must pass) |
-| `make LEVEL=oshakati_tf metal-eco-test` | the 1.2 ECO stage asked for a margin it cannot keep (must stop, with no database) |
-| `make LEVEL=oshakati_tf twostation-check` | the two-station test on the 1.1 netlist (must pass) and the 1.0 netlist (must fail) |
-| `make LEVEL=oshakati_tf netlist-patch-test` | the 1.1 ECO's patch script on a cut list of differences (must stop) |
+| `make LEVEL=oshakati_tf final` | the top to GDS |
+| `make LEVEL=oshakati_tf checks` | the own checks on the routed layouts, flat timing included |
 | `make mutant-lockstep` | the partition's surviving mutants, edited into the RTL, in lockstep with the unchanged partition (`-test` runs mutants known to differ) |
 | `make generated` | the partition's sign-off budget rows and feed points |
-| `make [TOP_VARIANT=release_1_2] views` | the hand-off views below |
+| `make views` | the hand-off views below |
 | `make table-port-check` | the bench's collide run with the table port assertion (`-test` plants a fault) |
+
+In the exported tree (`build/release_1x/tree`), its own README lists the
+targets of the 1.x ECOs, such as `differences-test`, `metal-eco-test`,
+`mask-layers` and `tracks-off-check`.
 
 `build/` holds every result and is not committed.
 
 ## Hand-off views
 
-`make signoff` writes the partition's views into `build/seg_finder/abstract/`
-and the 1.2 top's into `build/oshakati_tf/abstract_release_1_2/`; `make
-TOP_VARIANT=release_1_1 views` and `make views` write the 1.1 and 1.0 tops'
-into `abstract_release_1_1/` and `abstract/`:
+`make signoff-1.2` writes the views of release 1.2 into the exported tree, the
+partition's into `build/release_1x/tree/build/seg_finder/abstract/` and the
+top's into `build/release_1x/tree/build/oshakati_tf/abstract_release_1_2/`.
+`make signoff` and `make views` write those of the committed sources into
+`build/seg_finder/abstract/` and `build/oshakati_tf/abstract/`:
 
 | view | files |
 |---|---|
@@ -212,13 +235,11 @@ into `abstract_release_1_1/` and `abstract/`:
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, physical plan, integration notes, design review, layout pictures |
-| `rtl/` | package, wrappers, partition, top, as released in 1.0 |
-| `model/`, `tb/` | reference model and testbench, as released in 1.0 |
-| `eco/1.1/` | release 1.1: the RTL and bench patches, the ECO layout script and the spare gates |
-| `eco/1.2/` | release 1.2: the RTL and bench patches, the metal-only ECO layout script and the functions its spares read |
+| `rtl/` | package, wrappers, partition, top: the 1.2 sources |
+| `model/`, `tb/` | reference model and testbench of 1.2, equal to the specification's locked copies |
 | `constraints/` | SDC by level and mode, the partition's port budget table |
 | `flow/` | flow settings and hooks by level |
 | `scripts/`, `tests/` | the project's own checks, generators and their test inputs |
-| `signoff/` | sign-off configuration (the top's for each release), locked limits, generated rows and pending items |
+| `signoff/` | sign-off configuration of both levels, locked limits, generated rows and pending items (the 1.x releases' configurations stand in their build tree) |
 | `runs/` | the run table, the recorded sign-off figures and a record of each run that decided something |
 | `tools/` | tool set-up, synthesis script and versions |
