@@ -260,6 +260,11 @@ of classes 5 and 6 (see pT tables above), so your software must learn from
 the system which of the two it talks to. On such a part, bit 8 of ``CONTROL``
 has no effect and reads 0.
 
+Release 2.0 is planned as a new set of base layers with exactly the function of 1.2, so it
+reads ``REVISION`` 1 as 1.2 does, and software cannot tell the two apart by register. That is
+intended: no register, reset value, port or cycle of latency differs between them, so your
+software needs no change.
+
 SRAM figures
 ------------
 

@@ -405,3 +405,97 @@ Control clusters 2 and 3 have no ``a22oi_2`` left, and control_3 has one
 ``dfxtp_2``. A later change that needs a new register among the control
 registers can take the ``dfxtp_2`` of control_0, control_1 or control_2, or
 the last one of control_3.
+
+Recovery plan for release 2.0
+-----------------------------
+
+Release 2.0 keeps the function of 1.2 and must place at least 10% fewer standard cells in
+the partition (at most 22,055) and at the top without its spares (at most 34,926), draw at
+least 10% less standard-cell power on the workload (at most 45.0 mW for both levels), and
+keep +0.5 ns of setup slack at ss at each level and flat. The figures of 1.2 that these
+actions start from are in the recovery baseline (run ``release_1_2_repeat``). Gains below
+are estimates from those tables, to be replaced by the figures of each decisive run.
+
+Logic changes are judged at placement. Clock gating, clock tree and hold changes are judged
+after the clock tree, on flat insertion, skew, hold cells and the half-cycle SRAM reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 27 18 20
+
+   * - id
+     - action
+     - cause in the 1.2 tables
+     - expected gain
+     - cost and risk
+   * - R1
+     - No port buffers on the hit path. The top's ``hit_*`` pins sit under
+       each partition, so the top's input buffer and the partition's input
+       buffer drive the same short wire one after the other.
+     - At the top about 515 repair cells per partition on the hit nets,
+       385 of them port buffers (2.15 mW per partition); in each partition
+       317 port buffers in ``u_hit_capture``.
+     - Top about 1,540 cells and up to 6 mW; partition about 300 cells and
+       about 0.3 mW each (1.2 mW for four).
+     - The hit pins see the capture logic's load directly; the chip's
+       driver (buf_4, 20 fF) is specified. Hold padding that the buffers
+       gave moves to R2.
+   * - R2
+     - Pad hold on the hit inputs once, with delay cells beside the capture
+       registers, and derive the hit budget's minimum again from flat
+       timing.
+     - Hits may change 0 ns after ``clk`` at the port, while the capture
+       registers are clocked about 1.8 ns later at ff. In 1.2 that delay is
+       made of buffers at the top and 361 delay cells in each partition
+       (1.33 mW per partition together with R1's port buffers).
+     - Fewer cells per hit bit; judged after the clock tree.
+     - Hold at ff on 385 bits in four places; the budget minimum changes,
+       so sign-off's partition budgets and the top's SDC move with it.
+   * - R3
+     - Gate the clocks of register groups that load on one cycle in two,
+       where the RTL shows that they hold their value on the other cycle.
+     - Ungated registers draw 3.82 of the partition's 4.08 mW sequential
+       power (``u_ghost_cancel.select_pair`` 1.63 mW, 2.67 mW with its tree
+       share; ``u_pattern_match.current_rank`` 1.23 mW; ``u_seg_select``
+       middle best and second 0.36 mW each), and 4.62 of the top's 4.72 mW
+       (``u_zone_match.item_rank`` 1.02 mW).
+     - Up to half of those groups' clock and internal power: about 1.5 mW a
+       partition and 0.8 mW at the top, about 7 mW in all.
+     - A gate level more on those branches (insertion, skew); any group
+       that loads on every cycle stays ungated. Equal function is shown by
+       the lockstep and by the equivalence checker on corresponding
+       registers.
+   * - R4
+     - Synthesize for area where the slack allows. Keep registers only
+       where sign-off's RTL check needs them, and list under ``retimed``
+       the modules whose merged registers the equivalence checker proves.
+     - Keeping every register cost about 5% more cells at the first
+       synthesis. Setup slack is +2.389 ns in the partition and +1.427 ns at
+       the top, far above the +0.5 ns that 2.0 keeps.
+     - About 5% of the logic: 850 cells a partition, 1,300 at the top.
+     - Slack falls toward the +0.5 ns floor; the RTL check may need rows.
+   * - R5
+     - Read the partition's comparator and selection logic for datapaths
+       wider than their values and duplicated comparator trees.
+     - ``u_pattern_match`` 6,163, ``u_ghost_cancel`` 5,328,
+       ``u_seg_select`` 5,126 and ``u_hit_stretch`` 5,054 cells at synthesis.
+     - Needed to close the partition's cell target, since R1, R2 and R4 give
+       about 1,200 of the 2,451 cells; not estimated before the RTL is read.
+     - An RTL change with the same function at every register that the
+       lockstep compares.
+   * - R6
+     - Read the top's remaining repair buffers once R1 is in.
+     - 5,304 repair buffers and inverters at the top, about 3,250 of them off
+       the hit path (SRAM drivers, long nets to the outer partitions).
+     - Unknown until read.
+     - None before it is read.
+   * - R7
+     - Partition spares, about 1.5% of its cells, placed by a script in
+       clusters over its five units; the top keeps its 460.
+     - The partition has no spares, so no metal-only change can reach it.
+     - Counted apart from the recovered cells; adds about 330 cells.
+     - Routing room near each cluster.
+
+SRAM clock gating is not part of the targets: both memory views charge the same clock energy
+on every edge, selected or not, so any gain there would rest on the view alone. If it is done,
+it is reported apart as an estimate.
