@@ -451,3 +451,107 @@ them as open.
        stay in the exported tree only.
      - CI at the fold's commit; ``make signoff-1.1`` and ``signoff-1.0``
        from it.
+
+Review of the 2.0 recovery plan
+-------------------------------
+
+A reviewer who was given only the requirements, the specification and the recovery plan
+(physical plan, Recovery plan for release 2.0) tried to break the plan for about ten minutes
+before any RTL change. Nothing of the plan has been built yet, so every test or run below is
+still to be made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - Q1
+     - R1 and R2 count the hit path twice and move its cost into the
+       partition. Padding put back inside the partition can cancel the port
+       buffers that R1 removes there.
+     - high
+     - R1 and R2 are one action. Cell and power figures are taken on the
+       routed layouts after hold repair, with the hit-path cells per bit
+       beside 1.2's.
+     - Routed partition and top with R1 and R2, flat hold at ss and ff,
+       cells by kind against 1.2 (recovery record).
+   * - Q2
+     - Equivalence of the 2.0 netlist with the 2.0 RTL cannot catch a wrong
+       gate enable or a narrowed width, and the workload alone never shows
+       double markers, odd gaps or resets in traffic.
+     - high
+     - The lockstep of 1.2 against 2.0 runs the workload, random register
+       traffic with table reloads, TRACKS_OFF changes and each reset alone
+       and together; the equivalence checker compares 2.0 with 1.2 where
+       registers correspond.
+     - Lockstep and 1.2-against-2.0 equivalence, each shown failing on a
+       planted free-running enable and on a rank cut by one bit.
+   * - Q3
+     - A gated register cleared through its data input keeps stale state
+       if its gate is closed during reset, and a gate without its test
+       enable freezes its flops in shift.
+     - high
+     - Every new gate uses the clock-gate wrapper with its test enable on
+       ``scan_en``, and its enable includes the reset load where the
+       register is cleared synchronously.
+     - Four-state reset simulation in traffic on the 2.0 netlist; scan
+       shift through all 72 chains.
+   * - Q4
+     - A gate level adds insertion on the gated branches, and the tree then
+       delays the others to hold skew, against the 6.0 ns cap on the outer
+       partitions; a later capture clock also needs more hit padding.
+     - high
+     - R3 comes before R2, and R2 is sized on R3's tree. Gates sit at the
+       leaves.
+     - Flat insertion and skew at ss and ff for all four instances before
+       and after R3, and the half-cycle SRAM read slack.
+   * - Q5
+     - R2 names hold at ff only; at ss the capture clock is far later
+       against the hits' 0 ns minimum.
+     - medium
+     - Hit hold is judged at ss and ff. The top's hit minimum input delay
+       stays the specification's 0 ns; only the partition's own budget moves.
+     - Flat hold at ss and ff on all 1,540 hit bits.
+   * - Q6
+     - Both cell targets lean on actions without estimates (R5 must find
+       about 1,300 partition cells, R6 about 1,040 top buffers).
+     - medium
+     - Spares are counted apart at both levels. R5 and R6 are read and
+       estimated before the 2.0 RTL freeze; a target that three attempts
+       cannot reach stays pending with its best figure.
+     - Trial synthesis and placement with R5; top placement with R6, slew,
+       load and fanout clean; counts against 22,055 and 34,926.
+   * - Q7
+     - Merging or retiming registers (R4) could touch port registers,
+       synchronizers or clock gates.
+     - medium
+     - Registers stay kept in the synchronizer and clock-gate wrappers and
+       at the ports; each module listed as retimed is proved against 1.2.
+     - Sign-off's crossings and rtl checks; the equivalence of 2.0 against
+       1.2.
+   * - Q8
+     - Without port buffers, the hit pins lead straight to gates, and the
+       partition's antenna check does not see the chip's wire.
+     - medium
+     - The partition's LEF gives the gate area on each hit pin; any diode
+       added is counted in the cells.
+     - Antenna check of the top with the new partition LEF; cells added.
+   * - Q9
+     - The plan did not say what INFO reads in 2.0, and area synthesis may
+       fold the REVISION constant away.
+     - medium
+     - INFO reads REVISION 1 as in 1.2 (integration notes). A later metal
+       change of REVISION uses spares, as in 1.2.
+     - INFO read in the bench on the 2.0 netlists.
+   * - Q10
+     - R3's gain is overstated: gating saves the gated flops' clock pins and
+       the leaves behind the gate, not their load-cycle power, and a group
+       that loads every cycle cannot be gated.
+     - low
+     - The gain is estimated per group from the clock-pin share of its power
+       and counted only for groups that load one cycle in two.
+     - Power by group before and after R3 alone.
