@@ -132,13 +132,17 @@ Closed:
   specification's locked copies (`runs/fold_1.rst`), and the export targets of
   releases 1.0 to 1.2.
 
-Open for release 2.0 (specification, Release 2.0; physical plan):
-- Nothing of the recovery itself is done yet: the measurement of 1.2 by unit and
-  kind (a first table is in the physical plan's recovery baseline, if present),
-  the recovery plan and its review, the RTL and flow changes, the spares of the
-  partition, the new outlines, sign-off's extraction in every stage and in the
-  hand-off SPEF, the partition budgets derived again, the lockstep of 1.2
-  against 2.0, and the 2.0 release run.
+Release 2.0 (physical plan, Recovery plan for release 2.0):
+- Done: the measurement of 1.2 by unit and kind, reconciled with sign-off's
+  cell and power figures (`doc/recovery_baseline.rst`, from run
+  `release_1_2_repeat`), the recovery plan (actions R1 to R7) and one fresh
+  review of it (design review, Q1 to Q10). A first trial of R1 on the
+  partition (run `recovery_1`) saved about 110 cells, since hold repair put
+  back 273 of the 408 input buffers as hold buffers.
+- Open: every change of the plan, the partition's spares, the new outlines,
+  sign-off's extraction in every stage and in the hand-off SPEF, the partition
+  budgets derived again, the lockstep of 1.2 against 2.0 with a planted
+  difference, the equivalence of 2.0 against 1.2, and the 2.0 release run.
 - Targets of 2.0 against `release_1_2`, none met yet: standard-cell power of
   both levels 50.0 mW (4 x 8.04 plus the top's 113.40 less 95.54 of SRAM
   macros), at least 10% lower; placed cells of the partition 24,506, at most
