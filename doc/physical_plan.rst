@@ -443,7 +443,10 @@ after the clock tree, on flat insertion, skew, hold cells and the half-cycle SRA
    * - R2
      - Pad hold on the hit inputs once, with delay cells beside the capture
        registers, and derive the hit budget's minimum again from flat
-       timing.
+       timing. Clocking the capture registers early, within the block's
+       0.7 ns skew, shortens the padding that each bit needs. R1 and R2 are
+       judged together on routed layouts (review Q1; run ``recovery_1``
+       showed R1 alone trading 408 input buffers for 273 hold buffers).
      - Hits may change 0 ns after ``clk`` at the port, while the capture
        registers are clocked about 1.8 ns later at ff. In 1.2 that delay is
        made of buffers at the top and 361 delay cells in each partition
