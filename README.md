@@ -51,14 +51,16 @@ their build tree from the repository's history: `make signoff-1.2`,
 reproduces its release with the record check against that tree's
 `runs/signoff.csv`. **These targets need a full clone**; a shallow clone stops
 with the commit named. From the fold's commit, `make signoff-1.1` and `make
-signoff-1.0` gave SIGNOFF PASS at both levels (runs `release_1_1_export` and
-`release_1_export`, see below for their state).
+signoff-1.0` gave SIGNOFF PASS at both levels with their record checks and
+MAKE SIGNOFF PASS (runs `release_1_1_export`, 40 minutes, and
+`release_1_export`, 38 minutes, `runs/release_1x_export.rst`).
 
 Release 2.0, a power and area recovery of both levels with the function of 1.2,
 is in work and not yet signed off; `make signoff` at the project's root builds
 and signs off the layouts of the committed sources, which is where 2.0 will be
 made. Its targets and open items are listed under State. CI (`.ci/run` on a
-clean clone of the fold's commit with an empty HOME) passed in 955 s.
+clean clone with an empty HOME, 4 threads) passed at the fold's tree in 955 s
+and at `77c53d6` in 1,122 s; later commits change documents only.
 
 ## Targets and results
 
