@@ -108,11 +108,11 @@ Closed:
   comparison that shows only mcon to met4 changed (`runs/release_1_2.rst`,
   `runs/release_eco_2.rst`).
 - The TRACKS_OFF and REVISION tests: they fail on the routed 1.1 top and pass
-  on the synthesized and routed 1.2 top (`make LEVEL=oshakati_tf
-  tracks-off-check`), and on the 1.2 RTL in sign-off's bench.
+  on the synthesized and routed 1.2 top (`tracks-off-check` in the 1.x build
+  tree, run by `make signoff-1.2`), and on the 1.2 RTL in sign-off's bench.
 - The two-station test of every pair of classes 5 and 6: it passes on 1.1 at RTL
-  and gate level and fails on the 1.0 netlist (`make LEVEL=oshakati_tf
-  twostation-check`, `runs/bench_3.rst`).
+  and gate level and fails on the 1.0 netlist (`twostation-check` in the 1.x
+  build tree, `runs/bench_3.rst`).
 - Top mutant 28 caught by a case built from the bend-pattern table, and the
   partition's four surviving mutants run in lockstep with the unchanged
   partition with no output differing (`make mutant-lockstep`,
@@ -123,8 +123,8 @@ Closed:
 - The project's own checks: scan shift through every chain, four-state reset
   simulation, insertion and skew, flat timing across both levels, and the mask
   layer comparison, each seen to fail on a planted fault. An ECO stage that
-  finds its result failing stops and writes no database
-  (`make LEVEL=oshakati_tf metal-eco-test`).
+  finds its result failing stops and writes no database (`metal-eco-test`
+  in the 1.x build tree).
 - The hand-off views of both levels.
 - A 1.x build that repeats: the list of changed registers is proved complete
   on every run, a failed step leaves no result, and 1.2 was signed off again
