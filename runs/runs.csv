@@ -58,3 +58,4 @@ fold_1,oshakati_tf,synth,-,-,-,-,-,-,ed75b9b
 recovery_1,seg_finder,4_cts,+2.85,0.00,+0.10,2,-,-,8a4db4a
 release_1_1_export,oshakati_tf,signoff,+1.427,0.00,+0.052,-,0,-,ed75b9b
 release_1_export,oshakati_tf,signoff,+1.447,0.00,+0.052,-,0,-,ed75b9b
+differences_repeat,oshakati_tf,differences,-,-,-,-,-,-,7c993f2
