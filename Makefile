@@ -69,6 +69,7 @@ VARIANT_SUFFIX = $(if $(filter base,$(VARIANT)),,_$(VARIANT))
 LAYOUT_RESULTS = $(LEVEL_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(VARIANT)
 include $(PROJECT_DIR)/tools/tools.mk
 include $(PROJECT_DIR)/tools/checks.mk
+include $(PROJECT_DIR)/tools/release_lockstep.mk
 
 # Call the flow's do- targets, which run a stage from the saved database of the one
 # before without looking at dates, so that this file alone decides what is out of date.
