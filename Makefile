@@ -97,10 +97,11 @@ CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONFIG) $(wildcard 
 ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(CONFIG) \
   $(call hooks,FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL PRE_DETAIL_ROUTE_TCL \
     POST_DETAIL_ROUTE_TCL PRE_FILLCELL_TCL POST_FILLCELL_TCL)
+EXTRACT_INPUTS = $(PROJECT_DIR)/flow/common/signoff_timing.tcl $(PROJECT_DIR)/scripts/extract_parasitics.tcl
 ECO_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(CONFIG) $(wildcard $(PROJECT_DIR)/constraints/$(LEVEL)/*) \
-  $(call hooks,ECO_TCL PRE_DETAIL_PLACE_TCL)
-FINAL_INPUTS = $(if $(ECO_TCL),$(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc) \
-  $(CONFIG) $(call hooks,PRE_DENSITY_FILL_TCL POST_DENSITY_FILL_TCL PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL)
+  $(call hooks,ECO_TCL PRE_DETAIL_PLACE_TCL) $(EXTRACT_INPUTS)
+FINAL_INPUTS = $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc \
+  $(CONFIG) $(PROJECT_DIR)/flow/common/final_report.tcl $(EXTRACT_INPUTS)
 
 define stage_hash
 $(STAMPS)/$(1).sha256: $$($(2)) FORCE
@@ -160,15 +161,14 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sha256
 $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc &: $(STAMPS)/eco.sha256
 	$(ORFS) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=5_4_eco
 
+# The final report times the layout on sign-off's extraction, in place of the flow's own.
 FINAL_RESULTS = $(foreach type,gds odb def v sdc,$(RESULTS)/6_final.$(type))
 $(FINAL_RESULTS) &: $(STAMPS)/final.sha256
-ifneq ($(ECO_TCL),)
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/6_1_fill.sdc
-	$(ORFS) do-6_final.sdc do-6_report do-gds
-else
-	$(ORFS) do-finish do-gds
-endif
+	$(ORFS) do-6_final.sdc
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/final_report.tcl RUN_LOG_NAME_STEM=6_report
+	$(ORFS) do-gds
 
 redo-floorplan redo-place redo-cts redo-route redo-eco redo-final: redo-%:
 	rm -f $(STAMPS)/$*.sha256
@@ -182,9 +182,6 @@ ABSTRACT_SOURCE := $(if $(wildcard $(LAYOUT_RESULTS)/6_final.odb),6_final,3_plac
 endif
 ABSTRACT = $(LEVEL_BUILD)/abstract$(VARIANT_SUFFIX)
 ROUTED_SOURCE = $(filter 5_route 5_4_eco 6_final,$(ABSTRACT_SOURCE))
-CORNER_RC_slow = max
-CORNER_RC_fast = min
-CORNER_RC_typ = nom
 .PHONY: abstract
 abstract: $(ABSTRACT)/$(DESIGN_NAME).lef $(foreach corner,slow fast typ,$(ABSTRACT)/$(DESIGN_NAME)_$(corner).lib) \
   $(if $(ROUTED_SOURCE),$(ABSTRACT)/$(DESIGN_NAME).gds $(ABSTRACT)/$(DESIGN_NAME).v \
@@ -203,11 +200,14 @@ $(ABSTRACT)/$(DESIGN_NAME)_%.lib: $(LAYOUT_RESULTS)/$(ABSTRACT_SOURCE).odb $(PRO
 
 $(ABSTRACT)/$(DESIGN_NAME).lef: $(ABSTRACT)/$(DESIGN_NAME)_slow.lib
 
-# Parasitics of the routed layout, from the kit's rules for each corner
-$(ABSTRACT)/$(DESIGN_NAME)_%.spef: $(LAYOUT_RESULTS)/$(ABSTRACT_SOURCE).odb $(PROJECT_DIR)/flow/common/extract.tcl
-	mkdir -p $(@D)
-	ODB_FILE=$< RC_RULES=$(subst %s,$(CORNER_RC_$*),$(KIT_RC_RULES)) OUT_FILE=$@ \
-	  $(PNR) $(PROJECT_DIR)/flow/common/extract.tcl
+# Parasitics of the routed layout at each corner, extracted as sign-off extracts them
+ABSTRACT_SPEF = $(foreach corner,slow fast typ,$(ABSTRACT)/$(DESIGN_NAME)_$(corner).spef)
+$(ABSTRACT_SPEF) &: $(LAYOUT_RESULTS)/$(ABSTRACT_SOURCE).odb $(EXTRACT_INPUTS)
+	mkdir -p $(ABSTRACT)
+	ODB_FILE=$< WORK_DIR=$(ABSTRACT)/extract OUT_PREFIX=$(ABSTRACT)/$(DESIGN_NAME) \
+	  TECH_LEF=$(KIT_TECH_LEF) SC_LEF=$(KIT_CELL_LEF) \
+	  $(PNR) $(PROJECT_DIR)/scripts/extract_parasitics.tcl > $(ABSTRACT)/extract.log 2>&1 \
+	  || { tail -5 $(ABSTRACT)/extract.log; false; }
 
 # Netlist and GDS of the routed layout
 # The flow draws the pins on datatype 16 alone, where the top's wires would stop short of

@@ -11,14 +11,14 @@ set ::scan_shift_paths 1
 source $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
 
-# Extract each corner with the kit's rules
+# Extract each corner as sign-off extracts it
+# Sign-off reads a DEF of the layout with OpenROAD's extractor and the kit's via resistance, so
+# the repairs here see the wires that it sees. The files stay beside the stage's results.
+source $::env(PROJECT_DIR)/flow/common/signoff_timing.tcl
 proc extract_corners {stage} {
-  foreach {corner rules} {slow max fast min} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file [format $::env(KIT_RC_RULES) $rules]
-    write_spef $::env(RESULTS_DIR)/${stage}_$corner.spef
-    read_spef -corner $corner $::env(RESULTS_DIR)/${stage}_$corner.spef
-  }
+  signoff_timing::start $::env(RESULTS_DIR)/${stage}_extract $::env(PROJECT_DIR)/constraints/$::env(DESIGN_NAME)
+  signoff_timing::extract
+  signoff_timing::read_parasitics
 }
 
 # Count the violations on the extracted wires
