@@ -48,7 +48,7 @@ equivalence: $(RESULTS)/$(EQUIV_STAGE).odb $(SYNTH_NETLIST_FILES)
 	test -d "$(realpath $(LEVEL_BUILD))"
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH_EXE) ref --top $(DESIGN_NAME) --lib $(KIT_SLOW_LIB) --unit-per-file \
+	$(SYNTH_EXE) ref --top $(DESIGN_NAME) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) --unit-per-file \
 	  $(foreach module,$(SYNTH_BLACKBOXES),--blackbox $(module)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/reference.findings -o $(EQUIV_DIR)/in/reference.v $(VERILOG_FILES)
 	ODB_FILE=$(RESULTS)/$(EQUIV_STAGE).odb OUT_FILE=$(EQUIV_DIR)/in/layout.v \
