@@ -17,8 +17,9 @@ proc is_repeater {inst} {
   regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_} [[$inst getMaster] getName]
 }
 
+# A bufinv is a buffered inverter, which repair puts on shift paths too
 proc is_inverter {inst} {
-  regexp {__(inv|clkinv)_} [[$inst getMaster] getName]
+  regexp {__(inv|clkinv|bufinv)_} [[$inst getMaster] getName]
 }
 
 # Flop behind a scan select
