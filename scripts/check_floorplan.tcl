@@ -422,6 +422,19 @@ proc check_routing_layers {} {
   list 1 "$lowest to $highest, no pin or grid shape above"
 }
 
+# Tell a spare flop, which stands off the chains with its clock held by a tie cell
+proc is_tied_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set net [[pin_of $inst CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  expr {$driver ne "NULL" && [string match *__conb_* [[[$driver getInst] getMaster] getName]]}
+}
+
 # Trace the scan chains
 proc check_scan_chains {} {
   set limit [setting SCAN_CHAIN_MAX]
@@ -430,12 +443,17 @@ proc check_scan_chains {} {
   }
   set scan_flops 0
   set plain_flops 0
+  set spare_flops 0
   foreach inst [$::block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm SCD] ne "NULL"} {
       incr scan_flops
     } elseif {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"} {
-      incr plain_flops
+      if {[is_tied_spare $inst]} {
+        incr spare_flops
+      } else {
+        incr plain_flops
+      }
     }
   }
   set starts [lsort -dictionary [lmap bterm [$::block getBTerms] {
@@ -528,7 +546,7 @@ proc check_scan_chains {} {
     return [list 0 "[llength $problems] faults, such as [join [lrange $problems 0 3] {; }]"]
   }
   set longest [tcl::mathfunc::max 0 {*}$lengths]
-  list 1 "[llength $starts] chains, $chained flops, longest $longest (at most $limit)"
+  list 1 "[llength $starts] chains, $chained flops, longest $longest (at most $limit), $spare_flops spare flops off the chains"
 }
 
 # Run every item of the level

@@ -43,11 +43,12 @@ if {[llength $sinks] == 0} {
 }
 
 # Flag registers that no clock reaches
-# Spare flip-flops, named by SPARE_CELLS, stand off the tree with their clocks tied low. They
-# are counted apart, and only while a tie cell drives their clock pin.
+# Spare flip-flops, named by SPARE_CELLS in their own level, stand off the tree with their clocks
+# tied low. They are counted apart, and only while a tie cell drives their clock pin. The name is
+# taken below the partition instance, since the partitions carry spares of their own.
 set spare_patterns [expr {[info exists ::env(SPARE_CELLS)] ? $::env(SPARE_CELLS) : ""}]
 proc tied_spare {pin} {
-  set name [get_full_name [get_cells -of_objects $pin]]
+  set name [lindex [split [get_full_name [get_cells -of_objects $pin]] /] end]
   set spare 0
   foreach pattern $::spare_patterns {
     if {[string match $pattern $name]} {

@@ -63,6 +63,15 @@ export POST_RESIZE_TCL = $(LEVEL_DIR)/scan_enable_tree.tcl
 export SCAN_CHAIN_MAX = 400
 export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/padding.tcl
 
+# Spare gates
+# The 20 clusters of 23 cells of release 1.1, made by the global placement hook.
+export SPARE_MIX = inv_2 4 buf_4 2 nand2_2 3 nor2_2 3 a21oi_2 2 o21ai_2 2 a22oi_2 1 mux2_2 2 \
+  dfxtp_2 2 dfrtp_2 1
+export SPARE_REGIONS = zone 8 {u_zone_path.u_zone_* u_zone_path.g_line*} pt 4 u_zone_path.u_pt_assign.* \
+  track 4 u_zone_path.u_track_out.* control 4 {u_ctl_regs.* u_ctl_port.*}
+# Each cluster needs twice its own area free in the square of this side (um) around its place.
+export SPARE_WINDOW = 40
+
 # Clock tree
 # The trunk is laid by hand before the tree is built. The repair hook times the port budgets
 # from the built tree and reads the constraints under a name of its own, since the flow unsets

@@ -76,6 +76,14 @@ report_clock_latency -include_internal_latency -digits 3
 report_clock_skew -include_internal_latency -digits 3
 report_clock_skew -hold -include_internal_latency -digits 3
 
+# Hold the spare flip-flops now that the tree stands
+# Repair would otherwise size them down or move them, as it does any free cell.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Repair setup and hold
 # Hold into a partition is padded on the top's side of its pins, each instance by its own
 # clock arrival, since the partitions share one netlist.

@@ -15,3 +15,6 @@ puts "Global placement: $removed partial blockages removed"
 
 # Buffer the hit ports
 source [file join [file dirname [info script]] hit_buffers.tcl]
+
+# Make the spare gates
+source [file join [file dirname [info script]] .. common spares.tcl]

@@ -37,6 +37,17 @@ export SCAN_CHAIN_MAX = 400
 export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/supply_check.tcl
 
+# Spare gates
+# 15 clusters of 22 cells over the five units, roughly by their cell counts. The partition
+# compares counts and ranks, so an xor2 takes the place of the top's a22oi and one inverter.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/spares.tcl
+export SPARE_MIX = inv_2 3 buf_4 2 nand2_2 3 nor2_2 3 a21oi_2 2 o21ai_2 2 xor2_2 1 mux2_2 2 \
+  dfxtp_2 2 dfrtp_2 1
+export SPARE_REGIONS = capture 1 u_hit_capture.* stretch 3 u_hit_stretch.* \
+  match 4 u_pattern_match.* ghost 4 u_ghost_cancel.* select 3 u_seg_select.*
+# Each cluster needs twice its own area free in the square of this side (um) around its place.
+export SPARE_WINDOW = 40
+
 # Wire parasitics
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/parasitics.tcl
 

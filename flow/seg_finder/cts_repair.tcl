@@ -14,6 +14,14 @@ report_clock_latency -digits 3
 report_clock_skew -digits 3
 report_clock_skew -hold -digits 3
 
+# Hold the spare flip-flops now that the tree stands
+# Repair would otherwise size them down or move them, as it does any free cell.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Repair setup and hold
 repair_timing_helper
 
