@@ -81,7 +81,7 @@ ORFS = cd $(LEVEL_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefil
 # stage depends on a list of input hashes that is rewritten only when it differs.
 hooks = $(wildcard $(foreach name,$(1),$($(name))))
 # Scripts that a hook sources
-SOURCED_HOOKS = $(LEVEL_DIR)/hit_buffers.tcl $(PROJECT_DIR)/flow/common/spares.tcl
+SOURCED_HOOKS = $(LEVEL_DIR)/hit_buffers.tcl $(LEVEL_DIR)/hit_delays.tcl $(PROJECT_DIR)/flow/common/spares.tcl
 SYNTH_INPUTS = $(VERILOG_FILES) $(wildcard $(PROJECT_DIR)/constraints/$(LEVEL)/*) \
   $(PROJECT_DIR)/tools/synth.tcl $(CONFIG) $(LEVEL_INPUTS)
 FLOORPLAN_INPUTS = $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(CONFIG) \

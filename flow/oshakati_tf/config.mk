@@ -59,7 +59,9 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place_end.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/sram_drivers.tcl
-export POST_RESIZE_TCL = $(LEVEL_DIR)/scan_enable_tree.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/scan_enable_tree.tcl
+export SCAN_ENABLE_LEAF_SIZE = 24
+export SCAN_ENABLE_BRANCH_SIZE = 4
 export SCAN_CHAIN_MAX = 400
 export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/padding.tcl
 
@@ -80,7 +82,9 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# Hold is repaired 0.05 ns beyond its limit at the fast corner, and the routed ECO repairs what
+# is left on sign-off's own extraction.
+export HOLD_SLACK_MARGIN = 0.05
 # The tree's own skew is bounded to 0.4 ns, which leaves 0.3 ns of the specification's 0.7 ns
 # for routing and for the spread of the partitions' trees.
 export CLOCK_MAX_SKEW = 0.4

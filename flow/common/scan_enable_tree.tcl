@@ -4,13 +4,14 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set leaf_master [$db findMaster sky130_fd_sc_hd__buf_16]
 set branch_master [$db findMaster sky130_fd_sc_hd__buf_16]
-set leaf_size 24
-set branch_size 4
+set leaf_size $::env(SCAN_ENABLE_LEAF_SIZE)
+set branch_size $::env(SCAN_ENABLE_BRANCH_SIZE)
 set repeater_reach 400
 
 # Collect the loads of scan_en behind the repair's buffers and inverters
-# Repair left chains up to 18 cells deep with 1.25 ns at the far flops, so these cells go and a
-# tree of even depth is built in their place. Every load must see scan_en upright.
+# At the top, repair left chains up to 18 cells deep with 1.25 ns at the far flops, and in the
+# partition it spent over 600 small buffers on its 5,000 flops, so these cells go and a tree of
+# even depth is built in their place. Every load must see scan_en upright.
 set port_net [[$block findBTerm scan_en] getNet]
 set sinks {}
 set buffers {}
@@ -111,8 +112,8 @@ proc drive {loads master} {
 }
 
 # Build the tree from the flops up
-# A leaf takes at most 24 loads, about 0.15 pF of scan enable pins, and every branch above drives
-# at most four buffers.
+# A leaf takes at most the level's leaf size in loads (24 are about 0.15 pF of scan enable pins),
+# and every branch above drives at most the branch size in buffers.
 set ::scan_enable_count 0
 set level [lmap group [parts $sinks $leaf_size] {
   drive $group $leaf_master
@@ -128,7 +129,7 @@ while {[llength $level] > 1} {
 [lindex $level 0 0] connect $port_net
 
 # Repeat the way from the scan_en pin to the root
-# The root stands in the middle of the flops, a millimetre or more from the pin on the west edge.
+# The root stands in the middle of the flops, often a millimetre or more from the pin.
 # Each new repeater comes between the pin and the last one, so they are laid from the root outwards.
 set pin [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
 set dbu [$block getDbUnitsPerMicron]
