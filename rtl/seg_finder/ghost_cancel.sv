@@ -15,7 +15,7 @@ module ghost_cancel
 
   localparam int PAIRS = HALF_STRIPS / 2;
 
-  logic previous_gated_clk;
+  logic crossing_gated_clk;
   logic [HALF_STRIPS-1:0][2:0] count;
   logic [HALF_STRIPS:0] above_lower;
   logic [HALF_STRIPS+1:0][2:0] previous_count;
@@ -65,19 +65,20 @@ module ghost_cancel
     assign pair_rank[j] = {survivor_rank[2*j+1] != 7'd0, survivor_rank[2*j] | survivor_rank[2*j+1]};
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the pairs and the stored counts once per crossing
+  clock_gate u_gate_crossing (
+    .clk(clk),
+    .enable(key_rank_valid | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(crossing_gated_clk)
+  );
+
+  always_ff @(posedge crossing_gated_clk) begin
     select_pair <= pair_rank;
   end
 
   // Keep this crossing's counts for the next one
-  clock_gate u_gate_previous (
-    .clk(clk),
-    .enable(key_rank_valid | ~rst_n),
-    .test_enable(scan_en),
-    .gated_clk(previous_gated_clk)
-  );
-
-  always_ff @(posedge previous_gated_clk) begin
+  always_ff @(posedge crossing_gated_clk) begin
     if (!rst_n) begin
       stored_count <= '0;
     end else begin

@@ -21,6 +21,8 @@ module hit_stretch
 
   logic history_gated_clk;
   logic stretched_gated_clk;
+  logic previous_kept;
+  logic older_kept;
   logic [2*HALF_IMAGE_BITS-1:0] previous_image;
   logic [2*HALF_IMAGE_BITS-1:0] older_image;
   logic [2*HALF_IMAGE_BITS-1:0] merged_image;
@@ -43,14 +45,22 @@ module hit_stretch
     .gated_clk(history_gated_clk)
   );
 
+  // Mark the history images loaded since the reset
+  // A reset clears these two flags rather than the images themselves, which saves a gate
+  // on each of the 1,536 history bits.
   always_ff @(posedge history_gated_clk) begin
     if (!rst_n) begin
-      previous_image <= '0;
-      older_image <= '0;
+      previous_kept <= 1'b0;
+      older_kept <= 1'b0;
     end else begin
-      previous_image <= image;
-      older_image <= previous_image;
+      previous_kept <= 1'b1;
+      older_kept <= previous_kept;
     end
+  end
+
+  always_ff @(posedge history_gated_clk) begin
+    previous_image <= image;
+    older_image <= previous_image;
   end
 
   // Carry the settings with the image
@@ -59,8 +69,8 @@ module hit_stretch
     stretched_min_layers <= image_min_layers;
   end
 
-  // Merge this image with the two before it
-  assign merged_image = image | previous_image | older_image;
+  // Merge this image with the two before it, leaving out those from before the reset
+  assign merged_image = image | (previous_image & {2*HALF_IMAGE_BITS{previous_kept}}) | (older_image & {2*HALF_IMAGE_BITS{older_kept}});
 
   // Gate the stretched image at its load and at its shift one cycle later
   clock_gate u_gate_stretched (

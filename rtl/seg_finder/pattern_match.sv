@@ -79,73 +79,33 @@ module pattern_match
     end
   end
 
-  // Rank every key by layer-count thresholds, which avoids adders and count comparators
+  // Rank every key by the most layers that an enabled pattern finds
   for (genvar k = 0; k < HALF_KEYS; k++) begin : g_key
-    logic [BEND_PATTERNS-1:0][6:1] reaches;
-    logic [7:1] most;
-    logic [6:1] top;
-    logic [BEND_PATTERNS-1:0] best;
-    logic [BEND_PATTERNS-1:0] first;
-    logic [2:0] count;
-    logic [2:0] order;
+    logic [BEND_PATTERNS-1:0][2:0] layers;
 
-    // Mark each count that an enabled pattern reaches
+    // Count the layers hit under each pattern
     for (genvar p = 0; p < BEND_PATTERNS; p++) begin : g_pattern
-      logic [3:1] front;
-      logic [3:1] back;
-
-      assign front[1] = hits[0][p][k] | hits[1][p][k] | hits[2][p][k];
-      assign front[2] = (hits[0][p][k] & hits[1][p][k]) | (hits[0][p][k] & hits[2][p][k]) | (hits[1][p][k] & hits[2][p][k]);
-      assign front[3] = hits[0][p][k] & hits[1][p][k] & hits[2][p][k];
-      assign back[1] = hits[3][p][k] | hits[4][p][k] | hits[5][p][k];
-      assign back[2] = (hits[3][p][k] & hits[4][p][k]) | (hits[3][p][k] & hits[5][p][k]) | (hits[4][p][k] & hits[5][p][k]);
-      assign back[3] = hits[3][p][k] & hits[4][p][k] & hits[5][p][k];
-
-      assign reaches[p][1] = stretched_pattern_en[p] & (front[1] | back[1]);
-      assign reaches[p][2] = stretched_pattern_en[p] & (front[2] | back[2] | (front[1] & back[1]));
-      assign reaches[p][3] = stretched_pattern_en[p] & (front[3] | back[3] | (front[2] & back[1]) | (front[1] & back[2]));
-      assign reaches[p][4] = stretched_pattern_en[p] & ((front[3] & back[1]) | (front[2] & back[2]) | (front[1] & back[3]));
-      assign reaches[p][5] = stretched_pattern_en[p] & ((front[3] & back[2]) | (front[2] & back[3]));
-      assign reaches[p][6] = stretched_pattern_en[p] & front[3] & back[3];
+      assign layers[p] = stretched_pattern_en[p] ? 3'(hits[0][p][k]) + 3'(hits[1][p][k]) + 3'(hits[2][p][k])
+                                                   + 3'(hits[3][p][k]) + 3'(hits[4][p][k]) + 3'(hits[5][p][k])
+                                                 : 3'd0;
     end
 
-    // Find the highest count reached and the patterns that reach it
+    // Take the highest count, and the lowest pattern among those that reach it, so that
+    // straighter patterns win equal counts
     always_comb begin
-      most = '0;
-      for (int t = 1; t <= 6; t++) begin
-        for (int p = 0; p < BEND_PATTERNS; p++) begin
-          most[t] = most[t] | reaches[p][t];
-        end
-      end
-      for (int t = 1; t <= 6; t++) begin
-        top[t] = most[t] & ~most[t+1];
-      end
-      for (int p = 0; p < BEND_PATTERNS; p++) begin
-        best[p] = |(reaches[p] & top);
-      end
-    end
+      logic [2:0] count;
+      logic [2:0] order;
 
-    // Take the lowest pattern among those, so straighter patterns win equal counts
-    always_comb begin
-      first = '0;
-      for (int p = 0; p < BEND_PATTERNS; p++) begin
-        first[p] = best[p];
-        for (int q = 0; q < p; q++) begin
-          first[p] = first[p] & ~best[q];
-        end
-      end
+      count = '0;
       order = '0;
       for (int p = 0; p < BEND_PATTERNS; p++) begin
-        if (first[p]) begin
-          order = order | 3'(6 - p);
+        if (layers[p] > count) begin
+          count = layers[p];
+          order = 3'(6 - p);
         end
       end
-      count[0] = top[1] | top[3] | top[5];
-      count[1] = top[2] | top[3] | top[6];
-      count[2] = top[4] | top[5] | top[6];
+      half_rank[k] = {count, order};
     end
-
-    assign half_rank[k] = {count, order};
   end
 
   // Register the ranks of this half

@@ -94,6 +94,7 @@ module seg_finder
   seg_select u_seg_select (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .select_pair(select_pair),
     .select_valid(select_valid),
     .seg_data(seg_data),

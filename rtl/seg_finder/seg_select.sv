@@ -5,6 +5,7 @@ module seg_select
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [HALF_STRIPS/2-1:0][7:0] select_pair,
   input  logic select_valid,
   output logic [2*SEG_BITS-1:0] seg_data,
@@ -68,6 +69,8 @@ module seg_select
 
   logic middle_valid;
   logic final_valid;
+  logic middle_gated_clk;
+  logic final_gated_clk;
   candidate_t [GROUPS-1:0] group_best;
   candidate_t [GROUPS-1:0] group_second;
   candidate_t [GROUPS-1:0] middle_best;
@@ -138,8 +141,15 @@ module seg_select
     end
   end
 
-  // Register the group results
-  always_ff @(posedge clk) begin
+  // Register the group results of a crossing
+  clock_gate u_gate_middle (
+    .clk(clk),
+    .enable(select_valid | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(middle_gated_clk)
+  );
+
+  always_ff @(posedge middle_gated_clk) begin
     middle_best <= group_best;
     middle_second <= group_second;
   end
@@ -194,8 +204,15 @@ module seg_select
     end
   end
 
-  // Register the best two
-  always_ff @(posedge clk) begin
+  // Register the best two of a crossing
+  clock_gate u_gate_final (
+    .clk(clk),
+    .enable(middle_valid | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(final_gated_clk)
+  );
+
+  always_ff @(posedge final_gated_clk) begin
     final_best <= overall_best;
     final_second <= overall_second;
   end

@@ -37,13 +37,21 @@ module coord_lut import tf_pkg::*; (
   logic [1:0] held_valid;
   logic [1:0] held_new;
   logic [1:0][7:0] held_addr;
+  logic held_clk;
   logic bank0_clk;
   logic bank1_clk;
   logic [WORD_BITS-1:0] bank0;
   logic [WORD_BITS-1:0] bank1;
 
   // Capture both segments at edge 9
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_held (
+    .clk(clk),
+    .enable(capture || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (!rst_n) begin
       held_valid <= '0;
     end else if (capture) begin
@@ -51,7 +59,7 @@ module coord_lut import tf_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge held_clk) begin
     if (capture) begin
       for (int i = 0; i < 2; i++) begin
         held_new[i] <= seg_data[SEG_BITS*i + SEG_NEW_BIT];

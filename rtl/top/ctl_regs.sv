@@ -66,6 +66,7 @@ module ctl_regs import tf_pkg::*; (
   logic [STATIONS-1:0] status_clear;
   logic [STATIONS-1:0] mismatch;
   logic [31:0] register_value;
+  logic read_clk;
   logic [31:0] table_value;
 
   // Copy the held access into the clk domain
@@ -211,12 +212,15 @@ module ctl_regs import tf_pkg::*; (
   end
 
   // Register the port 0 read data in the cycle after the read
-  always_ff @(posedge clk) begin
-    if (state == ACCESS_READ) begin
-      access_rdata <= table_value;
-    end else if (running && !request_write) begin
-      access_rdata <= register_value;
-    end
+  clock_gate u_gate_read (
+    .clk(clk),
+    .enable(state == ACCESS_READ || read_now),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    access_rdata <= (state == ACCESS_READ) ? table_value : register_value;
   end
 
 endmodule

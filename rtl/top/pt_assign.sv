@@ -6,6 +6,7 @@ module pt_assign
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
+  input  logic segment_first,
   input  logic slot_first,
   input  logic [TRACKS-1:0] slot_candidate,
   input  logic [TRACKS-1:0][1:0] slot_zone,
@@ -69,6 +70,9 @@ module pt_assign
   logic [2:0][3:0][2:0] d4;
   logic [2:0][3:0][1:0] d3;
 
+  logic difference_enable;
+  logic difference_clk;
+
   logic [TRACKS-1:0] next_valid;
   logic [TRACKS-1:0][9:0] next_addr;
   logic [TRACKS-1:0][PHI_BITS-1:0] next_phi;
@@ -98,7 +102,17 @@ module pt_assign
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load the differences once per crossing, when its segments have just arrived
+  assign difference_enable = segment_first | !rst_n;
+
+  clock_gate u_difference_gate (
+    .clk(clk),
+    .enable(difference_enable),
+    .test_enable(scan_en),
+    .gated_clk(difference_clk)
+  );
+
+  always_ff @(posedge difference_clk) begin
     sign <= next_sign;
     d5 <= next_d5;
     d4 <= next_d4;

@@ -16,23 +16,43 @@ module zone_image
   output logic [STRAIGHT_PATTERNS-1:0] straight_en
 );
 
+  localparam int SEGMENTS = 2 * STATIONS;
   localparam int BIN_BITS = PHI_BITS - BIN_SHIFT;
 
-  logic [ZONES-1:0][STATIONS-1:0][PHI_BINS-1:0] next_image;
-  logic [1:0][STATIONS-1:0][PHI_BINS-1:0] upper_image;
+  logic [SEGMENTS-1:0][BIN_BITS-1:0] conv_bin;
+  logic [SEGMENTS-1:0][1:0] conv_lower;
+  logic [SEGMENTS-1:0][1:0] conv_upper;
+  logic [SEGMENTS-1:0][BIN_BITS-1:0] upper_bin;
+  logic [SEGMENTS-1:0][1:0] upper_zone;
+  logic [SEGMENTS-1:0][BIN_BITS-1:0] bin;
+  logic [SEGMENTS-1:0][1:0] zone;
+  logic [1:0][STATIONS-1:0][PHI_BINS-1:0] next_image;
   logic lower_enable;
   logic upper_enable;
   logic lower_clk;
   logic upper_clk;
 
-  // Mark the bin of every segment in each zone it belongs to
+  // Split each segment into its bin and its valid zones
+  always_comb begin
+    for (int i = 0; i < SEGMENTS; i++) begin
+      conv_bin[i] = conv_phi[PHI_BITS*i+BIN_SHIFT +: BIN_BITS];
+      conv_lower[i] = conv_zone[ZONES*i +: 2] & {2{conv_valid[i]}};
+      conv_upper[i] = conv_zone[ZONES*i+2 +: 2] & {2{conv_valid[i]}};
+    end
+  end
+
+  // Draw zones 0 and 1 from the converted segments at edge 13, and zones 2 and 3 from the held
+  // segments at edge 14, so the match logic reads one bank with no mux
+  assign bin = image_first ? upper_bin : conv_bin;
+  assign zone = image_first ? upper_zone : conv_lower;
+
   always_comb begin
     next_image = '0;
-    for (int z = 0; z < ZONES; z++) begin
+    for (int z = 0; z < 2; z++) begin
       for (int n = 0; n < STATIONS; n++) begin
         for (int i = 0; i < 2; i++) begin
           for (int b = 0; b < PHI_BINS; b++) begin
-            if (conv_valid[2*n+i] && conv_zone[ZONES*(2*n+i)+z] && conv_phi[PHI_BITS*(2*n+i)+BIN_SHIFT +: BIN_BITS] == BIN_BITS'(b)) begin
+            if (zone[2*n+i][z] && bin[2*n+i] == BIN_BITS'(b)) begin
               next_image[z][n][b] = 1'b1;
             end
           end
@@ -41,8 +61,6 @@ module zone_image
     end
   end
 
-  // Load zones 0 and 1 into the output bank and zones 2 and 3 into the upper bank at edge 13,
-  // then move zones 2 and 3 over at edge 14, so the match logic reads one bank with no mux
   assign lower_enable = conv_first | image_first | !rst_n;
   assign upper_enable = conv_first | !rst_n;
 
@@ -63,19 +81,23 @@ module zone_image
   always_ff @(posedge lower_clk) begin
     if (!rst_n) begin
       image <= '0;
-    end else if (image_first) begin
-      image <= upper_image;
     end else begin
-      image <= next_image[1:0];
+      image <= next_image;
+    end
+  end
+
+  // Hold the segments of zones 2 and 3 for the second image, since the converted segments may
+  // belong to the next crossing by edge 14
+  always_ff @(posedge upper_clk) begin
+    if (!rst_n) begin
+      upper_zone <= '0;
+    end else begin
+      upper_zone <= conv_upper;
     end
   end
 
   always_ff @(posedge upper_clk) begin
-    if (!rst_n) begin
-      upper_image <= '0;
-    end else begin
-      upper_image <= next_image[3:2];
-    end
+    upper_bin <= conv_bin;
   end
 
   // Keep the crossing's straightness enables beside its images

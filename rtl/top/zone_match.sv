@@ -85,64 +85,47 @@ module zone_match
     end
 
     for (genvar k = 0; k < PHI_BINS; k++) begin : g_key
-      logic [STRAIGHT_PATTERNS-1:0][STATIONS-1:0] hit;
-      logic [STRAIGHT_PATTERNS-1:0][STATIONS:1] at_least;
-      logic [STATIONS:1] best;
-      logic [STRAIGHT_PATTERNS-1:0] tied;
+      logic [STATIONS-1:0][STRAIGHT_PATTERNS-1:0] reach;
+      logic [STATIONS-1:0] hit;
+      logic [STRAIGHT_PATTERNS-2:0] fits;
+      logic [STATIONS:1] count;
       logic [1:0] level;
-      logic [1:0] pattern;
+      logic [1:0] order;
 
+      // Mark each station that an enabled pattern up to pattern j holds
       always_comb begin
-        for (int s = 0; s < STRAIGHT_PATTERNS; s++) begin
+        for (int n = 0; n < STATIONS; n++) begin
+          reach[n][0] = straight_en[0] & span[STRAIGHT_WIDTH[0][n]][n][k];
+          for (int j = 1; j < STRAIGHT_PATTERNS; j++) begin
+            reach[n][j] = reach[n][j-1] | (straight_en[j] & span[STRAIGHT_WIDTH[j][n]][n][k]);
+          end
+          hit[n] = reach[n][STRAIGHT_PATTERNS-1];
+        end
+      end
+
+      // Take the lowest enabled pattern that still holds every station that the widest enabled
+      // one holds. The windows of a station widen with the pattern number, so that pattern has the
+      // best count, and it is the widest of the patterns that each hit station needs on its own.
+      always_comb begin
+        for (int j = 0; j < STRAIGHT_PATTERNS - 1; j++) begin
+          fits[j] = 1'b1;
           for (int n = 0; n < STATIONS; n++) begin
-            hit[s][n] = span[STRAIGHT_WIDTH[s][n]][n][k];
+            if (!FIXED[n]) begin
+              fits[j] = fits[j] & (reach[n][j] | !hit[n]);
+            end
           end
         end
+        order = fits[0] ? 2'd3 : fits[1] ? 2'd2 : fits[2] ? 2'd1 : 2'd0;
       end
 
-      // Count the pattern-dependent stations as a thermometer
+      // Keep candidates only, as rank minus 4 so that it fits four bits and 0 means none. With no
+      // pattern enabled no station is held, so no key is a candidate.
       always_comb begin
-        for (int s = 0; s < STRAIGHT_PATTERNS; s++) begin
-          at_least[s] = ones(hit[s] & ~FIXED);
-        end
+        count = ones(hit);
+        level = count[4] ? 2'd3 : count[3] ? 2'd2 : count[2] ? 2'd1 : 2'd0;
       end
 
-      // Pick the best count and the lowest pattern reaching it
-      always_comb begin
-        best = '0;
-        for (int s = 0; s < STRAIGHT_PATTERNS; s++) begin
-          if (straight_en[s]) begin
-            best = best | at_least[s];
-          end
-        end
-        for (int s = 0; s < STRAIGHT_PATTERNS; s++) begin
-          tied[s] = straight_en[s] && (best & ~at_least[s]) == '0;
-        end
-        pattern = 2'(STRAIGHT_PATTERNS - 1);
-        for (int s = STRAIGHT_PATTERNS - 1; s >= 0; s--) begin
-          if (tied[s]) begin
-            pattern = 2'(s);
-          end
-        end
-      end
-
-      // Add the fixed stations to the thermometer, then keep candidates only, as rank minus 4
-      // so that it fits four bits and 0 means none
-      always_comb begin
-        logic [STATIONS:0] fixed;
-        logic [STATIONS:0] total;
-        fixed = {ones(hit[0] & FIXED), 1'b1};
-        total = '0;
-        for (int q = 1; q <= STATIONS; q++) begin
-          total[q] = fixed[q];
-          for (int i = 1; i <= q; i++) begin
-            total[q] = total[q] | (best[i] && fixed[q-i]);
-          end
-        end
-        level = total[4] ? 2'd3 : total[3] ? 2'd2 : total[2] ? 2'd1 : 2'd0;
-      end
-
-      assign rank[z][k] = (|straight_en && level != 2'd0) ? {level, 2'(STRAIGHT_PATTERNS - 1) - pattern} : 4'd0;
+      assign rank[z][k] = count[2] ? {level, order} : 4'd0;
     end
 
     // Compare each key with the key below it

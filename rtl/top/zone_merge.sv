@@ -7,6 +7,8 @@ module zone_merge
   input  logic rst_n,
   input  logic scan_en,
   input  logic lower_pair,
+  input  logic upper_pair,
+  input  logic alive_first,
   input  logic [1:0][2:0][3:0] best_rank,
   input  logic [1:0][2:0][KEY_BITS-1:0] best_key,
   input  logic [2*STATIONS-1:0] seg_valid,
@@ -52,6 +54,11 @@ module zone_merge
   logic [PAIR-1:0][KEY_BITS-1:0] held_key;
   logic [PAIR-1:0][STATIONS-1:0] held_mask;
   logic [PAIR-1:0][STATIONS-1:0] held_choice;
+
+  logic alive_enable;
+  logic alive_clk;
+  logic slot_enable;
+  logic slot_clk;
 
   logic [ALL-1:0][3:0] all_rank;
   logic [ALL-1:0][KEY_BITS-1:0] all_key;
@@ -153,9 +160,13 @@ module zone_merge
       logic removed;
       removed = 1'b0;
       for (int d = 0; d < ALL; d++) begin
+        logic [KEY_BITS-1:0] apart;
         logic near;
         logic beats;
-        near = all_key[c] == all_key[d] || all_key[c] == all_key[d] + 1'b1 || all_key[d] == all_key[c] + 1'b1;
+
+        // Take the keys as near when their difference, modulo 128, is -1, 0 or 1
+        apart = all_key[c] - all_key[d];
+        near = apart[KEY_BITS-1:1] == '0 || apart == '1;
         if (d / KEEP == c / KEEP + 1) begin
           beats = !next_at_least[zone_pair(c / KEEP, d / KEEP)][c % KEEP][d % KEEP];
         end else if (c / KEEP == d / KEEP + 1) begin
@@ -171,7 +182,18 @@ module zone_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load the compared candidates only when both zone pairs of a crossing stand here, since the
+  // slot register reads them only in the cycle after
+  assign alive_enable = upper_pair | !rst_n;
+
+  clock_gate u_alive_gate (
+    .clk(clk),
+    .enable(alive_enable),
+    .test_enable(scan_en),
+    .gated_clk(alive_clk)
+  );
+
+  always_ff @(posedge alive_clk) begin
     if (!rst_n) begin
       alive <= '0;
     end else begin
@@ -179,7 +201,7 @@ module zone_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge alive_clk) begin
     alive_mask <= {mask, held_mask};
     alive_choice <= {choice, held_choice};
     at_least <= next_at_least;
@@ -218,7 +240,17 @@ module zone_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load the slots once per crossing, since the pT stage reads them only in the cycle after
+  assign slot_enable = alive_first | !rst_n;
+
+  clock_gate u_slot_gate (
+    .clk(clk),
+    .enable(slot_enable),
+    .test_enable(scan_en),
+    .gated_clk(slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     if (!rst_n) begin
       slot_candidate <= '0;
     end else begin
@@ -226,7 +258,7 @@ module zone_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slot_clk) begin
     slot_zone <= next_zone;
     slot_mask <= next_mask;
     slot_choice <= next_choice;
