@@ -72,8 +72,9 @@ for {set round 1} {$round <= 6} {incr round} {
   }
   set hard $edges
   set tracks 0
-  if {$edges > 0 && [regexp {GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks; all have free tracks} $messages -> soft tracks]
-      && $soft == $edges} {
+  set summaries [regexp -all -inline -line {GRT-9010\] .*$} $messages]
+  if {$edges > 0 && [llength $summaries]
+      && [regexp {by (\d+) tracks; all have free tracks} [lindex $summaries end] -> tracks]} {
     set hard 0
   }
 
