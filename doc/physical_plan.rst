@@ -327,19 +327,38 @@ VSS    0.0094%     0.31%    0.32%    3%
 Spare gates
 -----------
 
-Release 1.1 adds spare gates to the top for later metal-only changes. They
-stand in 20 clusters of 23 cells, 460 cells in all, which is 1.2% of the top's
-38,671 placed cells of release 1.0. Each cluster has its own tie cell, which
-holds every input of the cluster low. The outputs are left open, and every
-spare is marked dont_touch, so no repair sizes, moves or removes it.
+Both levels carry spare gates for later metal-only changes. Release 1.1 added
+them to the top by an ECO of the routed 1.0 layout, 20 clusters of 23 cells,
+460 cells in all, which is 1.2% of the top's 38,671 placed cells of release
+1.0. From release 2.0 the flow makes them at both levels right after global
+placement, so that detailed placement legalizes them with the other cells
+(``flow/common/spares.tcl``, with each level's regions and cell mix in its
+``config.mk``). The top keeps its 20 clusters of 23 cells. The partition has
+15 clusters of 22 cells, 330 cells in all, about 1.5% of its cells.
+
+Each cluster has its own tie cell, which holds every input of the cluster low,
+the clock and reset pins of its flip-flops included. The outputs are left open.
+The spares are made after the scan chains are stitched, so no chain takes them,
+and no clock net reaches them, so the clock tree and its insertion figures
+leave them out. The combinational spares, the tie cells and the tie nets are
+marked dont_touch when they are made, so no repair sizes, moves, buffers or
+removes them. The flip-flops are marked only once the clock tree is built,
+because the tree builder stops on a held flip-flop. Every spare is named
+``spare_<region>_<cluster>_*``, so that cell counts can leave the spares out.
 
 The clusters sit among the registers of the logic that later changes are
-most likely to touch. The ECO splits the spread of each group of registers
-into equal parts along its longer side and places one cluster at the middle of
-each part, in the nearest free sites.
+most likely to touch. The registers of each region are split into parts of
+equal count, each cut going across the longer side of the part's spread, and
+each cluster is placed at the register nearest the middle of its part that has
+twice the cluster's area free in the 40 um square around it. The units of the
+partition spread over most of its area, and the middle of such a spread can lie
+among other logic. At the top, the middle of one track part lay in the crowded
+strip north of the pT tables, so the next register out was taken. The flow
+stops with an error when a region finds no registers, has fewer registers than
+clusters, or has no register with that room in a part.
 
 ======================= ================================================== ========
-logic                   registers that place the clusters                  clusters
+top logic               registers that place the clusters                  clusters
 ======================= ================================================== ========
 zone logic              ``u_zone_path.u_zone_*``, ``u_zone_path.g_line*``  8
 pT assignment           ``u_zone_path.u_pt_assign.*``                      4
@@ -347,27 +366,42 @@ track output            ``u_zone_path.u_track_out.*``                      4
 control registers       ``u_ctl_regs.*``, ``u_ctl_port.*``                 4
 ======================= ================================================== ========
 
-Each cluster holds the following cells.
+======================= ================================================== ========
+partition logic         registers that place the clusters                  clusters
+======================= ================================================== ========
+hit capture             ``u_hit_capture.*``                                1
+hit stretch             ``u_hit_stretch.*``                                3
+pattern match           ``u_pattern_match.*``                              4
+ghost cancellation      ``u_ghost_cancel.*``                               4
+segment selection       ``u_seg_select.*``                                 3
+======================= ================================================== ========
 
-====================== ===== ==========================================
-cell                   count use
-====================== ===== ==========================================
-``inv_2``              4     inversion, small fixes of polarity
-``buf_4``              2     buffering of a new or longer net
-``nand2_2``            3     gating and small logic
-``nor2_2``             3     gating and small logic
-``a21oi_2``            2     AND-OR-invert, a qualified enable
-``o21ai_2``            2     OR-AND-invert
-``a22oi_2``            1     a two-way select without a mux
-``mux2_2``             2     a select, or a register's hold path
-``dfxtp_2``            2     a new pipeline register
-``dfrtp_2``            1     a new register with reset
-``conb_1``             1     the cluster's tie cell
-====================== ===== ==========================================
+Each cluster holds the following cells. The partition compares counts, ranks
+and keys, so its clusters hold an ``xor2`` in place of the top's ``a22oi`` and
+one inverter.
+
+====================== ===== ========= ==========================================
+cell                   top   partition use
+====================== ===== ========= ==========================================
+``inv_2``              4     3         inversion, small fixes of polarity
+``buf_4``              2     2         buffering of a new or longer net
+``nand2_2``            3     3         gating and small logic
+``nor2_2``             3     3         gating and small logic
+``a21oi_2``            2     2         AND-OR-invert, a qualified enable
+``o21ai_2``            2     2         OR-AND-invert
+``a22oi_2``            1               a two-way select without a mux
+``xor2_2``                   1         an equality or a parity bit
+``mux2_2``             2     2         a select, or a register's hold path
+``dfxtp_2``            2     2         a new pipeline register
+``dfrtp_2``            1     1         a new register with reset
+``conb_1``             1     1         the cluster's tie cell
+====================== ===== ========= ==========================================
 
 A metal-only change connects a spare as follows. Cut the wires that join the
 spare's inputs to its cluster's tie net, route the new nets to the inputs and
-from the output, and leave the tie cell on the remaining inputs. For a spare
+from the output, and leave the tie cell on the remaining inputs. The tie net is
+held by dont_touch, so an ECO script must clear that on the net before it takes
+a pin off it. For a spare
 flip-flop, route its clock pin from the nearest leaf of the clock tree and
 check the skew and hold of the new register in the sign-off run, since the
 flip-flops stand off the clock tree until then. Every such change lies in the
@@ -381,11 +415,12 @@ stitch it in by metal as well.
 Spares used by release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 took 13 spares for TRACKS_OFF, its scan select, its write, the
-three valid masks and the read-back of bit 8 (run ``release_eco_2``). Its
-flip-flop is stitched into the chain of ``scan_in[65]`` through a spare
-``mux2``, so it is tested by scan. 447 spares are left. Every cluster not
-listed keeps all 23 cells.
+In the layouts of release 2.0 every spare is unused, since the change of 1.2
+is part of the RTL. Release 1.2 took 13 spares of the 1.1 top for TRACKS_OFF,
+its scan select, its write, the three valid masks and the read-back of bit 8
+(run ``release_eco_2``). Its flip-flop is stitched into the chain of
+``scan_in[65]`` through a spare ``mux2``, so it is tested by scan. 447 spares
+are left. Every cluster not listed keeps all 23 cells.
 
 ============ ============================================ =====================================
 cluster      cells taken                                  cells left
