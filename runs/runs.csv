@@ -59,3 +59,10 @@ recovery_1,seg_finder,4_cts,+2.85,0.00,+0.10,2,-,-,8a4db4a
 release_1_1_export,oshakati_tf,signoff,+1.427,0.00,+0.052,-,0,-,ed75b9b
 release_1_export,oshakati_tf,signoff,+1.447,0.00,+0.052,-,0,-,ed75b9b
 differences_repeat,oshakati_tf,differences,-,-,-,-,-,-,7c993f2
+recovery_2,seg_finder,4_cts,-,-,-,-,-,-,b69a4ae
+recovery_5,seg_finder,6_final,+1.651,0.00,+0.085,0,0,-,c5bb7bf
+recovery_6,oshakati_tf,5_route,+0.88,0.00,+0.07,33,-,-,b69a4ae
+recovery_7,seg_finder,6_final,+1.592,0.00,+0.070,0,0,-,8773121
+recovery_7,oshakati_tf,6_final,+1.431,0.00,+0.090,0,0,-,8773121
+recovery_flat_1,both,flat,+1.431,0.00,+0.076,-,-,-,c446497
+recovery_flat_2,both,flat,+1.566,0.00,+0.091,-,-,-,593ebb7
