@@ -8,6 +8,7 @@
 RELEASE_LOCKSTEP_SEEDS ?= 1 2 3
 RELEASE_LOCKSTEP_CYCLES ?= 300000
 RELEASE_LOCKSTEP_TEST_CYCLES ?= 20000
+RELEASE_LOCKSTEP_PLANTS ?= tie_break gate_phase rank_bit
 RELEASE_LOCKSTEP_DIR = $(PROJECT_DIR)/build/release_lockstep
 RELEASE_1_2_SOURCES = $(RELEASE_1X_TREE)/build/release_1_2/src
 RELEASE_1_2_RENAMED = $(RELEASE_LOCKSTEP_DIR)/release_1_2
@@ -59,10 +60,15 @@ release-lockstep: release-lockstep-sources $(RELEASE_LOCKSTEP_KIT)
 	echo "RELEASE LOCKSTEP PASS: rtl/ matches release 1.2 at every compared port and edge, seeds $(RELEASE_LOCKSTEP_SEEDS)"
 
 release-lockstep-test: release-lockstep-sources $(RELEASE_LOCKSTEP_KIT)
-	@tclsh $(PROJECT_DIR)/tests/release_plant.tcl $(PROJECT_DIR)/rtl $(RELEASE_LOCKSTEP_DIR)/planted/rtl
-	@log=$(RELEASE_LOCKSTEP_DIR)/planted.log; \
-	$(call release_lockstep_run,$(RELEASE_LOCKSTEP_DIR)/planted/rtl,1,$(RELEASE_LOCKSTEP_TEST_CYCLES)) 2>&1 | tee $$log \
-	  | grep --line-buffered -E '$(RELEASE_LOCKSTEP_LINES)'; status=$${PIPESTATUS[0]}; \
-	if [ $$status -ne 0 ] && grep -q '^RELEASE LOCKSTEP DIFFER' $$log; then \
-	  echo "PASS: the release lockstep found the planted difference"; \
-	else echo "FAIL: the release lockstep missed the planted difference (exit $$status)"; exit 1; fi
+	@failed=""; \
+	for plant in $(RELEASE_LOCKSTEP_PLANTS); do \
+	  tclsh $(PROJECT_DIR)/tests/release_plant.tcl $(PROJECT_DIR)/rtl $(RELEASE_LOCKSTEP_DIR)/planted_$$plant/rtl $$plant || { failed="$$failed $$plant"; continue; }; \
+	  log=$(RELEASE_LOCKSTEP_DIR)/planted_$$plant.log; \
+	  $(call release_lockstep_run,$(RELEASE_LOCKSTEP_DIR)/planted_$$plant/rtl,1,$(RELEASE_LOCKSTEP_TEST_CYCLES)) 2>&1 | tee $$log \
+	    | grep --line-buffered -E '$(RELEASE_LOCKSTEP_LINES)'; status=$${PIPESTATUS[0]}; \
+	  if [ $$status -ne 0 ] && grep -q '^RELEASE LOCKSTEP DIFFER' $$log; then \
+	    echo "PASS: the release lockstep found the planted difference $$plant"; \
+	  else echo "FAIL: the release lockstep missed the planted difference $$plant (exit $$status)"; failed="$$failed $$plant"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "RELEASE LOCKSTEP TEST FAIL:$$failed"; exit 1; fi; \
+	echo "RELEASE LOCKSTEP TEST PASS: every planted difference was found"
