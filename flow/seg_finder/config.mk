@@ -35,9 +35,10 @@ export MAX_ROUTING_LAYER = met4
 
 # Placement
 export PLACE_DENSITY = 0.55
-# The hit inputs get a delay cell each and the other inputs none, since repair buffers the
-# control and scan nets that fan out.
+# The hit inputs get a delay cell each and the other data inputs a buffer, both from the
+# global placement hook, so the flow's own port buffering takes only the outputs.
 export HIT_DELAY_CELL = sky130_fd_sc_hd__dlygate4sd3_1
+export INPUT_BUFFER_CELL = sky130_fd_sc_hd__buf_2
 export BUFFER_PORTS_ARGS = -outputs
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export SCAN_CHAIN_MAX = 400

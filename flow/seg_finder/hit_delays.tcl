@@ -25,3 +25,25 @@ foreach bterm [$block getBTerms] {
   incr inserted
 }
 puts "Hit delays: $inserted $delay_cell cells"
+
+# Buffer the other data inputs at their pins
+# Sign-off wants a buffer between every input port and the logic behind it. The clock and
+# scan_en keep their trees, which the tree builder and the scan enable script build.
+set core [$block getCoreArea]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [string match hit_* $name]
+      || $name in {clk scan_en} || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set index [regsub -all {[^A-Za-z0-9]+} $name _]
+  insert_buffer -buffer_cell $::env(INPUT_BUFFER_CELL) -net [get_nets [[$bterm getNet] getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name input_$index -net_name input_$index
+  incr buffered
+}
+puts "Input buffers: $buffered $::env(INPUT_BUFFER_CELL) cells"
