@@ -50,6 +50,11 @@ top's repair then met 1,783 hold ends at the tree, most of them hit pins (worst 
 ``u_seg4/hit_data[370]``), and inserted 3,226 hold buffers without closing them. With the
 partition padded for -0.35 ns the top met 3 hold ends at the tree.
 
+Sign-off then refused the unbuffered hit pins (run ``recovery_8`` below): its electrical check
+wants a buffer or pad between every port and the logic behind it, and counts a partition as
+logic. The top's hit pins take their port buffer again, under the pin as in 1.2, and only the
+repeaters behind it stay out. The partition's delay cell stands as its pins' buffer.
+
 recovery_4: synthesis effort and the scan enable tree (R4)
 ----------------------------------------------------------
 
@@ -126,4 +131,16 @@ signoff/seg_finder.toml --only power``, 2.0 RTL before the rebudget): 5.949 mW a
 of it clock 1.252 (2.561), sequential 1.669 (4.079) and combinational 3.028 (1.395) mW. The
 hit delay cells raise the combinational share, since each switches with its hit.
 
-Not run here: sign-off of these layouts (see the release record) and power of the top.
+recovery_8: sign-off of the recovered layouts, and the port buffers
+-------------------------------------------------------------------
+
+A whole ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 593ebb7 failed in one
+check of each level and passed every other (27 each): ``electrical`` found ``rst_n`` of the
+partition and the 1,540 hit pins of the top meeting logic with no buffer. The top's ``levels``
+check failed with it, since it reads the partition's verdict. Commit cd7d919 buffers the
+partition's other data inputs (22 ``buf_2``), and 29e2144 puts the top's hit port buffers back.
+After both, ``signoff run ... --only electrical,slack`` passed on each level: partition +1.893 ns
+setup and +0.097 ns hold, top +1.599 ns and +0.052 ns. The top then has 34,553 placed cells,
+34,093 without its spares.
+
+Not run here: the release run of these layouts (see the release record).

@@ -66,3 +66,5 @@ recovery_7,seg_finder,6_final,+1.592,0.00,+0.070,0,0,-,8773121
 recovery_7,oshakati_tf,6_final,+1.431,0.00,+0.090,0,0,-,8773121
 recovery_flat_1,both,flat,+1.431,0.00,+0.076,-,-,-,c446497
 recovery_flat_2,both,flat,+1.566,0.00,+0.091,-,-,-,593ebb7
+equivalence_2_0,both,equivalence,-,-,-,-,-,-,8773121
+recovery_8,both,signoff,+1.599,0.00,+0.052,-,-,-,593ebb7
