@@ -11,14 +11,13 @@ if {$number eq "" || $out_dir eq ""} {
 # is inside a generate loop, a condition on the loop indices limits it to the named key and
 # pattern.
 set edits {
-  10 {pattern_match.sv 160 {.enable(upper_half | ~rst_n),} {.enable(upper_half | rst_n),}}
-  90 {hit_stretch.sv 68 {.enable(image_valid | stretched_valid | ~rst_n),}
+  8 {pattern_match.sv 120 {.enable(upper_half | ~rst_n),} {.enable(upper_half | rst_n),}}
+  18 {ghost_cancel.sv 77 {select_pair <= pair_rank;} {select_pair <= pair_rank & ~(512'd1 << 427);}}
+  90 {hit_stretch.sv 78 {.enable(image_valid | stretched_valid | ~rst_n),}
       {.enable(image_valid | stretched_valid | 1'b1),}}
-  93 {pattern_match.sv 160 {.enable(upper_half | ~rst_n),} {.enable(upper_half | ~1'b1),}}
+  93 {pattern_match.sv 120 {.enable(upper_half | ~rst_n),} {.enable(upper_half | ~1'b1),}}
   96 {ghost_cancel.sv 29 {select_valid <= 1'b0;} {select_valid <= key_rank_valid;}}
-  11 {pattern_match.sv 100 {| hits[5][p][k];} {| ((k == 3 && p == 0) ? 1'b0 : hits[5][p][k]);}}
-  21 {pattern_match.sv 140 {order = order | 3'(6 - p);}
-      {order = order | ((k == 12 && p == 2) ? 3'd0 : 3'(6 - p));}}
+  109 {hit_capture.sv 57 {.enable(accepted | ~rst_n),} {.enable(1'b1),}}
 }
 if {![dict exists $edits $number]} {
   puts "MUTANT EDIT FAIL: no edit for mutant $number"
