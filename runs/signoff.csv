@@ -1,19 +1,19 @@
 name,figure,value
 oshakati_tf,bench_cycles_per_image,2
 oshakati_tf,bench_latency_cycles,22
-oshakati_tf,cell_area_um2,336102
-oshakati_tf,core_area_um2,5.24093e+06
-oshakati_tf,die_area_um2,5.33765e+06
-oshakati_tf,excepted_endpoints,3684
+oshakati_tf,cell_area_um2,295636
+oshakati_tf,core_area_um2,5.05015e+06
+oshakati_tf,die_area_um2,5.14515e+06
+oshakati_tf,excepted_endpoints,2450
 oshakati_tf,exceptions,22
-oshakati_tf,hold_slack_ns,0.051954
+oshakati_tf,hold_slack_ns,0.052326
 oshakati_tf,max_delays_ns,62.475
 oshakati_tf,period_ns,12.475
-oshakati_tf,power_mw,113.385
-oshakati_tf,setup_slack_ns,1.44685
-oshakati_tf,synth_cells,32392
-oshakati_tf,timed_endpoints,20798
-oshakati_tf,wire_length_um,2.27472e+06
+oshakati_tf,power_mw,94.6163
+oshakati_tf,setup_slack_ns,1.59869
+oshakati_tf,synth_cells,27861
+oshakati_tf,timed_endpoints,18529
+oshakati_tf,wire_length_um,2.08598e+06
 oshakati_tf_1_1,bench_cycles_per_image,2
 oshakati_tf_1_1,bench_latency_cycles,22
 oshakati_tf_1_1,cell_area_um2,341329
@@ -46,15 +46,15 @@ oshakati_tf_1_2,timed_endpoints,20801
 oshakati_tf_1_2,wire_length_um,2.2854e+06
 seg_finder,bench_cycles_per_image,2
 seg_finder,bench_latency_cycles,22
-seg_finder,cell_area_um2,258575
-seg_finder,core_area_um2,497303
-seg_finder,die_area_um2,504630
+seg_finder,cell_area_um2,249866
+seg_finder,core_area_um2,471246
+seg_finder,die_area_um2,478378
 seg_finder,excepted_endpoints,0
 seg_finder,exceptions,2
-seg_finder,hold_slack_ns,0.083808
+seg_finder,hold_slack_ns,0.096727
 seg_finder,period_ns,12.475
-seg_finder,power_mw,8.03547
-seg_finder,setup_slack_ns,2.38947
-seg_finder,synth_cells,22488
-seg_finder,timed_endpoints,20288
-seg_finder,wire_length_um,1.03414e+06
+seg_finder,power_mw,5.72759
+seg_finder,setup_slack_ns,1.8925
+seg_finder,synth_cells,18728
+seg_finder,timed_endpoints,20300
+seg_finder,wire_length_um,996786
