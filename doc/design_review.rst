@@ -373,8 +373,7 @@ Review of the release 2.0 plan
 
 Release 2.0 is a new set of base layers for both levels with the function of 1.2, fewer cells
 and less power. These points were raised against its plan and against the 1.2 work before it.
-Rows P2 to P6 concern the 2.0 layouts; their runs are still to be made, and the README lists
-them as open.
+Rows P2 to P6 concern the 2.0 layouts. What was run for each is listed after the table.
 
 .. list-table::
    :header-rows: 1
@@ -452,13 +451,25 @@ them as open.
      - CI at the fold's commit; ``make signoff-1.1`` and ``signoff-1.0``
        from it.
 
+Status of rows P2 to P6 at release 2.0:
+
+- P2: no SRAM clock is gated in 2.0. Power is reported by kind with the SRAMs' own term apart
+  (release record ``release_2_0``).
+- P3: the partition is 489.90 x 976.48 um at 50% starting utilization and the top 2,040.56 x
+  2,521.44 um; the integration notes give both outlines and the new ``clk`` pins.
+- P4: the targets count the spares apart at both levels (runs ``recovery_2`` to ``recovery_8``,
+  ``release_2_0``).
+- P5: 72 chains at both levels, scan shift through all of them (own checks of the 2.0 layouts).
+- P6: the hit padding, the clock gates and the hold margins were judged after the clock tree and
+  after routing, on flat insertion, skew and hold (runs ``recovery_2``, ``recovery_flat_1`` and
+  ``recovery_flat_2``).
+
 Review of the 2.0 recovery plan
 -------------------------------
 
 A reviewer who was given only the requirements, the specification and the recovery plan
 (physical plan, Recovery plan for release 2.0) tried to break the plan for about ten minutes
-before any RTL change. Nothing of the plan has been built yet, so every test or run below is
-still to be made.
+before any RTL change. What was run for each row is listed after the table.
 
 .. list-table::
    :header-rows: 1
@@ -555,3 +566,30 @@ still to be made.
      - The gain is estimated per group from the clock-pin share of its power
        and counted only for groups that load one cycle in two.
      - Power by group before and after R3 alone.
+
+Status of rows Q1 to Q10 at release 2.0:
+
+- Q1: R1 and R2 were judged together on routed layouts (run ``recovery_2``). Each hit now passes
+  one buffer at the top's pin and one delay cell at the partition's pin, which serves as the
+  partition's port buffer and its hold padding.
+- Q2: the release lockstep compares 1.2 with 2.0 at every port on both edges of both clocks with
+  the workload, register traffic, table reloads, TRACKS_OFF changes and every reset kind, and is
+  seen to fail on a tie-break, a clock gate opened on the wrong phase and a rank cut by one bit
+  (``make release-lockstep-test``). The equivalence checker compared 2.0 with 1.2 step by step
+  (run ``equivalence_2_0``); it was not run on the planted differences.
+- Q3: every new gate uses the clock-gate wrapper with its test enable on ``scan_en`` and the reset
+  load in its enable. Four-state reset simulation and scan shift through all 72 chains pass on the
+  2.0 layouts.
+- Q4: the hit padding was sized after the 2.0 RTL and its gates were in (run ``recovery_flat_1``);
+  flat insertion and skew at ss, tt and ff are in the release record.
+- Q5: flat hold is read at ss and ff on every hit bit; the worst hit hold into a partition is in
+  run ``recovery_flat_2`` and the release record.
+- Q6: both cell targets are met with the spares apart (release record).
+- Q7: every register stays kept by name (no ``retimed`` module); sign-off's crossings and rtl
+  checks pass.
+- Q8: the partition's hit pins now see its delay cells, and the top buffers each hit at its pin;
+  sign-off's antenna check passes at both levels.
+- Q9: INFO reads REVISION 1 in 2.0; the release lockstep compares every control read with 1.2,
+  and sign-off's bench runs on the 2.0 netlists.
+- Q10: R3 was not measured alone. Its groups' power is in the release record's tables by unit and
+  kind, together with the other actions.

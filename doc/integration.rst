@@ -23,6 +23,9 @@ release      commit                  run              change
 1.2          ``13fa1ce``             ``release_1_2``  TRACKS_OFF and REVISION (see Table
                                                       reload below), by a metal-only ECO of
                                                       the 1.1 top on its spare gates
+2.0          see the README          ``release_2_0``  new base layers of both levels with the
+                                                      function of 1.2, fewer cells and less
+                                                      power; new outlines and pin places
 ============ ======================= ================ =========================================
 
 Release 1.1 keeps the 1.0 outline, pins, pin order, clock tree and the place of every 1.0
@@ -31,9 +34,12 @@ only the timing and power figures of the pT logic move. Release 1.2 keeps every 
 1.1, fill included, and every layer below mcon; only mcon and the metal and via layers up
 to met4 change. Its views replace those of 1.1 one for one.
 
-The sources in ``rtl/``, ``model/`` and ``tb/`` are the complete 1.2 sources: the changes of
-1.1 and 1.2 are folded in, and the folded RTL synthesizes to netlists equal to those of 1.2
-(run ``fold_1``). Take these for chip integration. Releases 1.0, 1.1 and 1.2 themselves are
+Release 2.0 is a new layout of both levels from the sources in ``rtl/``. It keeps every port,
+register, reset value and cycle of latency of 1.2, and the pin order of every edge, but not the
+outline or the pin places: both levels are smaller, so the views of 2.0 do not replace those of
+1.2 one for one, and the chip's floorplan must take the new footprint and ``clk`` position
+below. The changes of 1.1 and 1.2 are folded into ``rtl/``, ``model/`` and ``tb/``, which hold
+2.0's RTL and 1.2's model and bench. Releases 1.0, 1.1 and 1.2 themselves are
 built by their own tree, commit ``7c993f2``: ``make signoff-1.2``, ``make signoff-1.1`` and
 ``make signoff-1.0`` export it into ``build/release_1x/tree`` and rebuild and sign off that
 release as released, with its views in that tree's ``build/``. These targets need a full
@@ -74,22 +80,25 @@ and signed off with.
 Outline and pins
 ----------------
 
-The block is 2,092.08 x 2,551.36 um. Pins sit on the die edge.
+The block is 2,040.56 x 2,521.44 um in release 2.0 (2,092.08 x 2,551.36 um in 1.0 to 1.2).
+Each partition is 489.90 x 976.48 um (502.78 x 1,003.68 um), with its ``clk`` pin at the
+middle of its north edge, x = 244.95 um. Pins sit on the die edge.
 
 ======== ===================================================================
 edge     pins
 ======== ===================================================================
 south    ``hit_s1_*`` to ``hit_s4_*`` (1,540 pins, each under the
          partition pin that it feeds, on that pin's layer); ``clk`` on
-         met2 at x = 1,046.04 um
+         met2 at x = 1,020.51 um (1,046.04 um in 1.0 to 1.2)
 north    ``trk_data``, ``trk_valid`` and ``trk_first``, each track slot over
          its pT table
 west     ``ctl_*``, ``ctl_clk``, ``ctl_rst_n``, ``rst_n``, ``scan_en``,
-         ``scan_mode`` and ``scan_in[60:71]`` above y = 1,977 um;
-         ``scan_in[0:29]`` and ``scan_out[0:29]`` between y = 1,044 and
-         1,105 um
-east     ``scan_out[60:71]`` above y = 1,977 um; ``scan_in[30:59]`` and
-         ``scan_out[30:59]`` between y = 1,044 and 1,105 um
+         ``scan_mode`` and the top's own ``scan_in`` over the coordinate
+         tables; the partitions' chain ports of ``u_seg1`` and ``u_seg2``
+         in the channel over the partitions, near y = 1,017 to 1,040 um
+east     the top's own ``scan_out`` over the coordinate tables; the chain
+         ports of ``u_seg3`` and ``u_seg4`` in the channel over the
+         partitions
 ======== ===================================================================
 
 The exact positions are in the LEF.
@@ -110,18 +119,19 @@ figure                              ss_100C_1v60  tt_025C_1v80 ff_n40C_1v95
 =================================== ============= ============ ============
 target, mean arrival, proposed      5.0 ns
 window, proposed                    4.6 to 5.4 ns
-insertion, late, all clock pins     4.854 to      2.654 to     1.770 to
-                                    5.278 ns      2.863 ns     1.906 ns
-arrival midway early and late       4.623 to      2.528 to     1.686 to
-                                    5.027 ns      2.726 ns     1.815 ns
-skew across the block               0.404 ns      0.199 ns     0.129 ns
+insertion, late, all clock pins     5.089 to      2.762 to     1.820 to
+                                    5.490 ns      3.001 ns     1.985 ns
+arrival midway early and late       4.847 to      2.631 to     1.734 to
+                                    5.229 ns      2.858 ns     1.891 ns
+skew across the block               0.382 ns      0.227 ns     0.157 ns
 =================================== ============= ============ ============
 
 The specification caps insertion at 6.0 ns and skew at 0.7 ns. Skew is read
 between arrivals midway between early and late, so that the 5% derate does not
 count as skew. The port budgets below count from the mean clock arrival at the
-registers, which sign-off reads as 5.01 ns at ss for the top (run
-``top_signoff_3``).
+registers, which sign-off reads as 5.10 ns at ss for the 2.0 top (run
+``release_2_0``). The insertion figures are those of release 2.0 from the flat check on its
+layouts.
 
 ``ctl_clk`` is asynchronous to ``clk`` and feeds only the control port's
 ``ctl_clk`` side. ``clk`` and ``ctl_clk`` are both 50 ns in shift mode.
@@ -260,10 +270,11 @@ of classes 5 and 6 (see pT tables above), so your software must learn from
 the system which of the two it talks to. On such a part, bit 8 of ``CONTROL``
 has no effect and reads 0.
 
-Release 2.0 is planned as a new set of base layers with exactly the function of 1.2, so it
-reads ``REVISION`` 1 as 1.2 does, and software cannot tell the two apart by register. That is
+Release 2.0 is a new set of base layers with exactly the function of 1.2, so it reads
+``REVISION`` 1 as 1.2 does, and software cannot tell the two apart by register. That is
 intended: no register, reset value, port or cycle of latency differs between them, so your
-software needs no change.
+software needs no change. A lockstep simulation of the two at every port, register reads
+included, shows no difference (``make release-lockstep``).
 
 SRAM figures
 ------------

@@ -537,3 +537,31 @@ after the clock tree, on flat insertion, skew, hold cells and the half-cycle SRA
 SRAM clock gating is not part of the targets: both memory views charge the same clock energy
 on every edge, selected or not, so any gain there would rest on the view alone. If it is done,
 it is reported apart as an estimate.
+
+What release 2.0 built
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are those of run ``release_2_0``; the steps are in the recovery runs
+(``runs/recovery_2.rst``) and the release record.
+
+* R1 and R2: sign-off wants a buffer between every port and its logic, a partition counting as
+  logic, so the top keeps one buffer at each hit pin and drops only the repeaters behind it. The
+  partition's port buffer on each hit is a delay cell (``dlygate4sd3_1``) at the pin, held from
+  repair, which also pads hold. Clocking the capture registers early was dropped, because the
+  history registers copy them with no logic between. The hits budget minimum is -0.15 ns.
+* R3: the gates hold ``select_pair``, the middle and final candidates of the partition, and at
+  the top the zone_merge alive and slot registers, the pT differences, the coordinate tables'
+  held address and the control read data. ``current_rank``, ``item_*``, ``group_*`` and
+  ``best_*`` load every cycle at full rate and stay ungated.
+* R4: the partition is synthesized at high effort (3% fewer cells); the top stays at medium,
+  which gave fewer cells with the new partition's views. Every register stays kept.
+* R5: the partition's rank logic counts layers, and the top's zone_match rank, zone_merge key
+  distance and zone_image upper bank were rewritten with the same results at their ports.
+* R6: three placements without the placer's own buffers left the top's route over capacity, so
+  the buffers stay.
+* R7: 330 spares in the partition and 460 at the top, made by the flow.
+
+The partition is 489.90 x 976.48 um and the top 2,040.56 x 2,521.44 um. Standard-cell power of
+both levels is 31.22 mW against 50.01 mW in 1.2; the partition places 20,707 cells and the top
+34,093, spares apart. The tables of cells and budgets earlier in this plan give the figures of
+1.0 to 1.2 where they are not restated here.
