@@ -68,3 +68,5 @@ recovery_flat_1,both,flat,+1.431,0.00,+0.076,-,-,-,c446497
 recovery_flat_2,both,flat,+1.566,0.00,+0.091,-,-,-,593ebb7
 equivalence_2_0,both,equivalence,-,-,-,-,-,-,8773121
 recovery_8,both,signoff,+1.599,0.00,+0.052,-,-,-,593ebb7
+release_2_0_record,both,signoff,+1.599,0.00,+0.052,-,0,-,29e2144
+release_2_0,both,signoff,+1.599,0.00,+0.052,-,0,-,d769085

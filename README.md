@@ -9,8 +9,7 @@ tables, finds up to three tracks per crossing in four zones, assigns their pT
 from three pT tables and sends them north. Hits in to tracks out takes 22
 cycles, and a new image enters every two cycles.
 
-![Routed top level of release 1.2](doc/oshakati_tf_layout.png)
-
+![Routed top level of release 2.0](doc/oshakati_tf_layout.png)
 ## Releases
 
 | release | commit | run | what changed |
@@ -18,178 +17,128 @@ cycles, and a new image enters every two cycles.
 | 1.0 | `b21121c` (layouts built at `954cfed`) | `release_1` | first release: both levels signed off |
 | 1.1 | `cb3dc68` | `release_1_1` | pT field D5 at shift 5 for two-station tracks, as a scripted ECO of the routed 1.0 top; 460 spare gates; the five points of the release review |
 | 1.2 | `13fa1ce` | `release_1_2` | TRACKS_OFF (CONTROL bit 8) and REVISION (INFO 11:8, value 1), as a metal-only ECO on 13 spare gates of the 1.1 top; the four points of the 1.1 release review |
+| 2.0 | `d769085` | `release_2_0` | new base layers of both levels with the function of 1.2: clock gating, smaller comparator and rank logic, one buffer and one delay cell per hit bit, spares in the partition, sign-off's extraction in every stage, partition budgets derived again |
 
-**Release 1.2 is signed off.** One `make signoff SIGNOFF_FLAGS=--release` on a
-clean clone of commit `13fa1ce` (run `release_1_2`, 58 minutes) built both levels
-and both ECOs from committed files and gave SIGNOFF PASS for `seg_finder` and
-for the 1.2 top (`oshakati_tf_1_2`) with the release bars. At the top, sign-off's
-`frozen` check held the layout to the final 1.1 top (every cell and fill in its
-place, the layers below mcon, pins, pin order, outline and clock tree kept,
-via4 and met5 unchanged) and `equiv` proved it equal to the synthesized 1.2 RTL.
-In the same run the project's own checks passed on the 1.2 layout, the views
-were built, the mask comparison with 1.1 found only mcon to met4 changed, and
-the TRACKS_OFF tests failed on the routed 1.1 top and passed on the synthesized
-and routed 1.2 top. Every figure below comes from that run unless it names
-another.
+**Release 2.0 is signed off.** One `make signoff SIGNOFF_FLAGS=--release` on a clone of commit
+`d769085` (run `release_2_0`) gave SIGNOFF PASS for `seg_finder` and `oshakati_tf` with the
+release bars and the record check, passed the project's own checks on the routed layouts (scan
+shift through all 72 chains, four-state reset, insertion and skew, flat timing across both
+levels) and built the views: MAKE SIGNOFF PASS. Its layouts were built in that clone from
+committed files at `29e2144` by the run `release_2_0_record` (`make signoff SIGNOFF_FLAGS=--record`,
+SIGNOFF PASS at both levels); the release commit adds only the recorded figures, so the release
+run found every layout up to date and signed off the same files. `runs/release_2_0.rst` is the
+release record with 1.2 beside it. CI (`.ci/run` on a clean clone with an empty HOME, 4
+threads) passed at `29e2144` in 927 s; later commits change documents and the run table only.
 
-That build did not always repeat: on a loaded machine the 1.1 ECO's list of
-changed registers came back incomplete, and a second make took the stale list
-as done. The step now proves its list complete and leaves nothing when it fails
-(run `differences_repeat`, 30 runs, the same 96 registers each time). With that
-fix, commit `7c993f2` built and signed off 1.2 again from a clean clone with the
-figures of `release_1_2` and sign-off's record check passing (run
-`release_1_2_repeat`, 50 minutes; lock not applicable there, since no lock
-stands beside such a clone). `7c993f2` is the build tree of releases 1.0 to 1.2.
+Every target of 2.0 is met. The RTL keeps the function of 1.2 at every port and register read
+(release lockstep, three seeds of 300,000 cycles, and seen failing on three planted
+differences), and INFO reads REVISION 1 as in 1.2, which is intended (integration notes).
 
-Since then the sources have moved on. The changes of 1.1 and 1.2 are folded
-into `rtl/`, `model/` and `tb/`, which are now exactly the 1.2 sources (run
-`fold_1`: identical synthesized netlists at both levels, the equivalence checker
-exit 0, the bench passing in CI). Releases 1.0 to 1.2 are rebuilt by exporting
-their build tree from the repository's history: `make signoff-1.2`,
-`make signoff-1.1` and `make signoff-1.0` copy `7c993f2` into
-`build/release_1x/tree` and run that tree's own target there, so each
-reproduces its release with the record check against that tree's
-`runs/signoff.csv`. **These targets need a full clone**; a shallow clone stops
-with the commit named. From the fold's commit, `make signoff-1.1` and `make
-signoff-1.0` gave SIGNOFF PASS at both levels with their record checks and
-MAKE SIGNOFF PASS (runs `release_1_1_export`, 40 minutes, and
-`release_1_export`, 38 minutes, `runs/release_1x_export.rst`).
+Releases 1.0 to 1.2 are rebuilt from their build tree, commit `7c993f2`, which `make
+signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` export from the repository's history into
+`build/release_1x/tree` and run there; **these targets need a full clone**. They gave SIGNOFF
+PASS from the fold's commit (runs `release_1_2_repeat`, `release_1_1_export`,
+`release_1_export`). They were not run again at the 2.0 commit; the targets and the exported tree
+are unchanged since the fold.
 
-Release 2.0, a power and area recovery of both levels with the function of 1.2,
-is in work and not yet signed off; `make signoff` at the project's root builds
-and signs off the layouts of the committed sources, which is where 2.0 will be
-made. Its targets and open items are listed under State. CI (`.ci/run` on a
-clean clone with an empty HOME, 4 threads) passed at the fold's tree in 955 s
-and at `77c53d6` in 1,122 s; later commits change documents only.
+## Targets of release 2.0
+
+Against `release_1_2_repeat` (commit `7c993f2`); 2.0 from run `release_2_0`.
+
+| figure | 1.2 | 2.0 | target |
+|---|---|---|---|
+| standard-cell power of both levels, on the workload | 50.005 mW | 31.219 mW (-37.6%) | at most 45.0 mW |
+| placed cells, partition, spares out | 24,506 | 20,707 (-15.5%) | at most 22,055 |
+| placed cells, top, spares out | 38,807 | 34,093 (-12.1%) | at most 34,926 |
+| setup slack at ss, partition / top / flat | +2.389 / +1.427 / +1.428 ns | +1.893 / +1.599 / +1.598 ns | at least +0.5 ns |
+| hold slack at ff, partition / top / flat | +0.084 / +0.052 / +0.052 ns | +0.097 / +0.052 / +0.091 ns | met |
+
+The partition's 20,707 cells are 21,037 placed less its 330 spares; the top keeps its 460.
+`runs/release_2_0.rst` gives both releases by unit and kind, cells and power.
 
 ## Targets and results
 
-| target | specification | result |
+| target | specification | result (2.0) |
 |---|---|---|
-| main clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | 12.475 ns | partition +2.389 ns; top +1.427 ns; flat across both levels +1.428 ns |
-| hold at ff_n40C_1v95, 0.05 ns uncertainty | met | partition +0.084 ns; top +0.052 ns; flat +0.052 ns |
-| scan shift mode, 50 ns | met | partition +23.36 / +0.084 ns; top +9.616 / +0.052 ns (setup at ss / hold at ff) |
-| insertion, `clk` pin to any flop or SRAM clock pin, flat | at most 6.0 ns | 4.882 to 5.361 ns at ss, 2.685 to 2.932 at tt, 1.792 to 1.957 at ff |
-| skew across the block, flat | at most 0.7 ns | 0.456 ns at ss, 0.235 at tt, 0.156 at ff |
-| mean clock arrival at ss, the specification's window proposed to chip integration | 4.6 to 5.4 ns | 5.008 ns at the top's registers; 4.81 to 4.92 ns at the partitions' |
+| main clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | 12.475 ns | partition +1.893 ns; top +1.599 ns; flat across both levels +1.598 ns |
+| hold at ff_n40C_1v95, 0.05 ns uncertainty | met | partition +0.097 ns; top +0.052 ns; flat +0.091 ns |
+| scan shift mode, 50 ns | met | partition +23.28 / +0.097 ns; top +10.505 / +0.052 ns; flat +10.505 / +0.052 ns (setup at ss / hold at ff) |
+| insertion, `clk` pin to any flop or SRAM clock pin, flat | at most 6.0 ns | 5.089 to 5.490 ns at ss, 2.762 to 3.001 at tt, 1.820 to 1.985 at ff |
+| skew across the block, flat | at most 0.7 ns | 0.382 ns at ss, 0.227 at tt, 0.157 at ff |
+| mean clock arrival at ss, the specification's window proposed to chip integration | 4.6 to 5.4 ns | 5.10 ns at the top's registers; 4.85 to 5.00 ns at the partitions' |
 | latency, hits in to tracks out | at most 22 cycles | 22 |
 | throughput | at most 2 cycles per image | 2.0 |
-| partition starting utilization | 50% | 49.9% |
+| partition starting utilization | 50% | 50% of the synthesized area sizes the core; 54.7% placed |
 | channels between partitions | at most 25 um | 20.24 um |
-| scan chains | at most 400 flops, none across a partition or clock | 72 chains, longest 364 (`scan_in[65]`, with TRACKS_OFF); every chain shifted; unused spares on none |
-| static IR drop per rail, both levels added | 3% (partition 1%, top 2%) | VDD 0.75% (top 0.74%, partition 0.0094%), VSS 0.32% (top 0.31%, partition 0.0094%) |
-| global route before detailed routing | no overflow | 0 gcell edges over capacity in the 1.0 stages and the 1.2 ECO; the 1.1 ECO's routes left 12 edges one track over the adjusted capacity, each with free tracks |
+| scan chains | at most 400 flops, none across a partition or clock | 72 chains; every chain shifted; spares on none |
+| static IR drop per rail | 3% (partition 1%, top 2%) | partition 0.035%; top 0.22% (4.0 mV) |
+| global route before detailed routing | no overflow | partition 0 edges; top 14 edges over the capacity that the layer adjustments leave, each with free tracks |
 | DRC and LVS | clean | 0 markers and LVS pass at both levels |
-| coverage, lines and branches | 90% | partition 100% and 100%; top 100% and 98.7% |
-| mutants caught, all and control | 85% and 70% | partition 96.7% and 85%; top 93.3% and 90% |
-| size | 45,000 and 64,000 cells | partition 22,488; top's own logic 32,092; all levels 121,967 |
-| die | at most 505,000 and 5,365,000 um2 | partition 502.78 x 1,003.68 um; top 2,092.08 x 2,551.36 um |
+| coverage, lines and branches | 90% | partition 100% and 100%; top 100% and 98.4% |
+| mutants caught, all and control | 85% and 70% | partition 90% and 80%; top 86.7% and 90% |
+| size | 45,000 and 64,000 cells | partition 18,728; top's own logic 27,861; all levels 102,696 |
+| die | at most 505,000 and 5,365,000 um2 | partition 489.90 x 976.48 um; top 2,040.56 x 2,521.44 um |
 
-SRAM figures rest on the macros' typical-only view and are estimates. The flat
-figures come from the project's flat timing check, which extracts as sign-off
-does (`runs/flat_timing_3.rst`). `runs/release_1_2.rst` sets the 1.1 and 1.2
-figures side by side.
+SRAM figures rest on the macros' typical-only view and are estimates. The flat figures
+come from the project's flat timing check on the 2.0 layouts, which extracts as sign-off
+does; it ran on the build machine's tree at commit `29e2144`, whose layouts are byte-equal
+to those of the release run.
 
 ## State
 
-Closed:
-- The specification with its change list, the interface, the physical plan, the
-  review table and the integration notes (`doc/`), the reference model and the
-  RTL of both levels.
-- Both levels of release 1.0 routed to GDS from committed files and signed off,
-  with the partition's ports rebudgeted once from flat timing and the block
-  timed flat again on the new budgets (`runs/flat_timing_2.rst`).
-- Release 1.1 as a scripted ECO of the routed 1.0 top with spare gates, signed
-  off with `frozen` and `equiv` against the 1.0 base and the 1.1 RTL
-  (`runs/release_1_1.rst`, `runs/release_eco_1.rst`).
-- Release 1.2 as a metal-only ECO of the final 1.1 top on its spares, signed
-  off with `frozen` (base layers, pins, pin order, outline and clock tree kept)
-  against the 1.1 top and `equiv` against the 1.2 RTL, and a per-layer GDS
-  comparison that shows only mcon to met4 changed (`runs/release_1_2.rst`,
-  `runs/release_eco_2.rst`).
-- The TRACKS_OFF and REVISION tests: they fail on the routed 1.1 top and pass
-  on the synthesized and routed 1.2 top (`tracks-off-check` in the 1.x build
-  tree, run by `make signoff-1.2`), and on the 1.2 RTL in sign-off's bench.
-- The two-station test of every pair of classes 5 and 6: it passes on 1.1 at RTL
-  and gate level and fails on the 1.0 netlist (`twostation-check` in the 1.x
-  build tree, `runs/bench_3.rst`).
-- Top mutant 28 caught by a case built from the bend-pattern table, and the
-  partition's four surviving mutants run in lockstep with the unchanged
-  partition with no output differing (`make mutant-lockstep`,
-  `runs/mutants_2.rst`).
-- Flat timing across both levels extracts as sign-off does, within 1 ps of
-  sign-off; the router's extraction had read 1.1's worst flat path 0.22 ns worse
-  (`runs/flat_timing_3.rst`).
-- The project's own checks: scan shift through every chain, four-state reset
-  simulation, insertion and skew, flat timing across both levels, and the mask
-  layer comparison, each seen to fail on a planted fault. An ECO stage that
-  finds its result failing stops and writes no database (`metal-eco-test`
-  in the 1.x build tree).
-- The hand-off views of both levels.
-- A 1.x build that repeats: the list of changed registers is proved complete
-  on every run, a failed step leaves no result, and 1.2 was signed off again
-  from a clean clone with its recorded figures (`runs/differences_repeat.rst`,
-  `runs/release_1_2_repeat.rst`).
-- The fold of the 1.1 and 1.2 sources, with the bench and model equal to the
-  specification's locked copies (`runs/fold_1.rst`), and the export targets of
-  releases 1.0 to 1.2.
-
-Release 2.0 (physical plan, Recovery plan for release 2.0):
-- Done: the measurement of 1.2 by unit and kind, reconciled with sign-off's
-  cell and power figures (`doc/recovery_baseline.rst`, from run
-  `release_1_2_repeat`), the recovery plan (actions R1 to R7) and one fresh
-  review of it (design review, Q1 to Q10). A first trial of R1 on the
-  partition (run `recovery_1`) saved about 110 cells, since hold repair put
-  back 273 of the 408 input buffers as hold buffers.
-- Open: every change of the plan, the partition's spares, the new outlines,
-  sign-off's extraction in every stage and in the hand-off SPEF, the partition
-  budgets derived again, the lockstep of 1.2 against 2.0 with a planted
-  difference, the equivalence of 2.0 against 1.2, and the 2.0 release run.
-- Targets of 2.0 against `release_1_2`, none met yet: standard-cell power of
-  both levels 50.0 mW (4 x 8.04 plus the top's 113.40 less 95.54 of SRAM
-  macros), at least 10% lower; placed cells of the partition 24,506, at most
-  22,055; of the top without its 460 spares 38,807, at most 34,926; setup
-  slack at ss at least +0.5 ns at each level and flat; every other target kept.
-- `make signoff` at the project's root now builds the folded sources with the
-  1.0 flow; it has not been run at this commit, and its layouts are not a
-  release.
+Closed in release 2.0 (physical plan, Recovery plan for release 2.0; `runs/recovery_2.rst`):
+- R1 and R2, the hit path: each hit passes one buffer at the top's pin and one delay cell at the
+  partition's pin, which is the partition's port buffer and its hold padding; the top's
+  repeaters and the partition's extra hold cells are gone.
+- R3, clock gating of register groups read on one cycle in two, at both levels, with the
+  clock-gate wrapper and its test enable.
+- R4, synthesis at high effort for the partition; the top stays at medium, which gave fewer
+  cells there. Registers stay kept by name.
+- R5, smaller logic with the same results: layer counts in `pattern_match`, the zone_match rank,
+  the zone_merge key distance and the zone_image upper bank (568 registers fewer).
+- R6, the top's repair buffers: three placements without them did not route, so they stay.
+- R7, spares: 15 clusters of 22 cells in the partition (330), the top's 20 of 23 (460), made by
+  the flow and placed by query (physical plan, Spare gates).
+- The partition's scan enable tree of large buffers (171 in place of about 600).
+- Sign-off's extraction in the routed ECO, the final report, the hand-off SPEF and the flat check.
+- The partition's budgets derived again from flat timing of the 2.0 layouts
+  (`runs/recovery_flat_1.rst`), the outlines from the new netlists at 50%, and the integration
+  notes with the new footprints and `clk` pins.
+- Function: the locked bench at RTL and on the synthesized and routed netlists of both levels
+  (sign-off's bench and gatesim in `release_2_0`); the release lockstep of 1.2 against 2.0 at
+  every port (`make release-lockstep`, `-test` with three planted differences); the equivalence
+  of 2.0 against 1.2 step by step (`runs/equivalence_2_0.rst`); the partition's surviving mutants
+  in lockstep (`make mutant-lockstep`, `-test` finds mutant 18 and mutant 96).
+- Everything closed in 1.0 to 1.2 stays closed, with the 1.x build tree, the fold and the export
+  targets.
 
 Open and known weaknesses:
-- The mutants that sign-off counts as survivors at the top (2, 18, 96, 104) and
-  in the partition (10, 90, 93, 96) rest on arguments and, for the partition's
-  four, on the lockstep simulation, not on a proof; sign-off's own proof
-  reports the partition's four as differing from a start of zeros.
-- A write of TRACKS_OFF one cycle late would still meet the specification, so no
-  test catches such a delay.
-- The 1.2 ECO finds the nets it reads by simulation over biased random inputs,
-  and the 1.1 ECO's patch likewise; only sign-off's `equiv` proves the result.
-- The 1.1 ECO's global routes left 12 gcell edges one track over the adjusted
-  capacity, where the 1.0 stages stop on any; detailed routing ended clean.
-- The 1.1 stage's new stop on a failing result was not run on a failing input;
-  the 1.2 stage's was (`metal-eco-test` in the 1.x build tree).
-- The checker's diagnosis leaves points undecided under load; the proof
-  round that now completes the list was seen to need one round in every run,
-  but a change with more differing points than found at first would need more,
-  and the step allows four.
-- REVISION reads 0 on both 1.0 and 1.1, so those two cannot be told apart by
-  register (integration notes, Table reload).
-- The 1.0 stages and the hand-off SPEF still extract with the router's own
-  rules reader; the flat and clock checks and the ECO stages extract as
-  sign-off does.
-- Size: the partition and the top's own logic synthesize above their first
-  planned sizes (physical plan, Cells by unit).
-- With sign-off's extraction, the top uses 6.917 ns after `u_seg4`'s segment
-  pins against the 6.95 ns budget, 0.033 ns of the 0.3 ns margin
-  (`flat_timing_3`). No budget is exceeded, and the one rebudget stands.
-- Skew is read between arrivals midway between early and late. The timer's
-  derated spread is larger (0.83 ns in `flat_timing_1`).
-- The SRAM address and mask pins are held to 0.15 ns by the flow only; sign-off
-  holds them to the SDC's design limit, since the timer takes no limit on a
-  single pin.
-- No metal density fill is drawn at either level. The mask comparison does not
-  see zero-area shapes and treats texts as small boxes.
-- The table port assertion runs in the simulator only, since sign-off's bench
-  takes no bench that reaches inside the design.
+- The equivalence checker did not prove the whole of 2.0 equal to 1.2 in one job: it cannot pair
+  registers that the change removed or now holds between reads. Each step is proved or listed in
+  `runs/equivalence_2_0.rst`, and equality at the ports rests on the lockstep and the bench. No
+  make target repeats the equivalence steps, and they were not shown failing on a planted
+  difference.
+- After the one rebudget the top's control inputs reach `u_seg4` 2.645 ns after its mean clock,
+  0.445 ns beyond the 2.2 ns budget, and reach `u_seg2` 0.109 ns after it, 0.041 ns short of
+  the 0.15 ns minimum. Flat setup and hold on those paths pass (+1.598 ns and +0.091 ns worst of
+  the block), but the partition's own sign-off reads those inputs more kindly than flat timing.
+  The rebudget was not repeated.
+- The top's global route leaves 14 gcell edges over the capacity that the layer adjustments
+  leave, each with free tracks; the route check now takes such a route, and detailed routing
+  ends with no violation.
+- The top's mutants 18, 19 and 25 and the partition's 28 survive the locked bench. 19 (a gate's
+  test enable held) changes nothing at the ports; the partition's 18 and 28 are found by the
+  lockstep; the top's 18 (a straight-pattern enable inverted) and 25 (one hit term of zone 0, key
+  18) have no test that finds them.
+- The partition's hit delay cells switch with their hits and raise its combinational power to
+  2.89 mW of its 5.73 mW; the power saving of the clock gates rests on the workload, which is
+  idle most of the time, and would be smaller under continuous traffic.
+- The 1.x export targets were not run again at the 2.0 commit.
+- A write of TRACKS_OFF one cycle late would still meet the specification, so no test catches
+  such a delay. REVISION reads 0 on both 1.0 and 1.1.
+- Skew is read between arrivals midway between early and late. The SRAM address and mask pins
+  are held to 0.15 ns by the flow only. No metal density fill is drawn at either level. The table
+  port assertion runs in the simulator only.
 
 ## Use
 
@@ -209,6 +158,7 @@ versions and the step that each runs are in [tools/README.rst](tools/README.rst)
 | `make LEVEL=oshakati_tf final` | the top to GDS |
 | `make LEVEL=oshakati_tf checks` | the own checks on the routed layouts, flat timing included |
 | `make mutant-lockstep` | the partition's surviving mutants, edited into the RTL, in lockstep with the unchanged partition (`-test` runs mutants known to differ) |
+| `make release-lockstep` | the 1.2 RTL from the 1.x build tree beside `rtl/`, every output compared on both edges of both clocks (`-test` plants three differences; needs a full clone) |
 | `make generated` | the partition's sign-off budget rows and feed points |
 | `make views` | the hand-off views below |
 | `make table-port-check` | the bench's collide run with the table port assertion (`-test` plants a fault) |
@@ -221,11 +171,11 @@ targets of the 1.x ECOs, such as `differences-test`, `metal-eco-test`,
 
 ## Hand-off views
 
-`make signoff-1.2` writes the views of release 1.2 into the exported tree, the
-partition's into `build/release_1x/tree/build/seg_finder/abstract/` and the
-top's into `build/release_1x/tree/build/oshakati_tf/abstract_release_1_2/`.
-`make signoff` and `make views` write those of the committed sources into
-`build/seg_finder/abstract/` and `build/oshakati_tf/abstract/`:
+`make signoff` and `make views` write the views of release 2.0 into
+`build/seg_finder/abstract/` and `build/oshakati_tf/abstract/`. `make signoff-1.2` writes those
+of release 1.2 into the exported tree, the partition's into
+`build/release_1x/tree/build/seg_finder/abstract/` and the top's into
+`build/release_1x/tree/build/oshakati_tf/abstract_release_1_2/`.
 
 | view | files |
 |---|---|
@@ -241,7 +191,7 @@ top's into `build/release_1x/tree/build/oshakati_tf/abstract_release_1_2/`.
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, physical plan, integration notes, design review, layout pictures |
-| `rtl/` | package, wrappers, partition, top: the 1.2 sources |
+| `rtl/` | package, wrappers, partition, top: the 2.0 sources, with the function of 1.2 |
 | `model/`, `tb/` | reference model and testbench of 1.2, equal to the specification's locked copies |
 | `constraints/` | SDC by level and mode, the partition's port budget table |
 | `flow/` | flow settings and hooks by level |
