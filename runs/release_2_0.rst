@@ -62,9 +62,10 @@ What each action gained, as far as the runs tell them apart (runs ``recovery_2``
 ``recovery_8``; the actions were built one on another, so these are the steps, not independent
 gains):
 
-- R1 and R2: the top's 2,232 hit repeaters and hold cells went, one buffer a hit pin stays; in
-  the partition one delay cell a hit replaces the port buffer and most hold cells (hold cells
-  other than the delay cells 21 in 2.0).
+- R1 and R2: the top's hit repeaters and hold cells went (2,232 cells on the 1.2 RTL), one
+  buffer a hit pin stays; in the partition one delay cell a hit at its pin is the port buffer and
+  the hold padding. The partition's hold and delay cells are 418 in 2.0, 385 of them these delay
+  cells, against 371 delay and hold cells and 317 hit port buffers in 1.2.
 - R3 and R5: synthesized cells 22,488 to 18,728 in the partition and 31,738 to 27,861 at the top
   (with 1.2's synthesis effort, the top's baseline at the 2.0 flow); the partition's sequential
   power 4.079 to 1.669 mW and its clock power 2.561 to 1.166 mW.

@@ -89,7 +89,7 @@ to those of the release run.
 Closed in release 2.0 (physical plan, Recovery plan for release 2.0; `runs/recovery_2.rst`):
 - R1 and R2, the hit path: each hit passes one buffer at the top's pin and one delay cell at the
   partition's pin, which is the partition's port buffer and its hold padding; the top's
-  repeaters and the partition's extra hold cells are gone.
+  repeaters are gone, and the partition keeps 33 hold cells beside its 385 delay cells.
 - R3, clock gating of register groups read on one cycle in two, at both levels, with the
   clock-gate wrapper and its test enable.
 - R4, synthesis at high effort for the partition; the top stays at medium, which gave fewer
