@@ -10,6 +10,9 @@ if {$number eq "" || $out_dir eq ""} {
 # Each follows the change that sign-off's mutants report gives for the number. Where a change
 # is inside a generate loop, a condition on the loop indices limits it to the named key and
 # pattern.
+# The top's own run numbers its mutants apart: top1 is the top's mutant 1 ('~rst_n' stuck at 1 in
+# u_seg3), and also stands for its 98 and 107 (rst_n stuck at 0 there, in u_seg2 and u_seg4),
+# which make the same edit in another instance of the partition.
 set edits {
   8 {pattern_match.sv 120 {.enable(upper_half | ~rst_n),} {.enable(upper_half | rst_n),}}
   18 {ghost_cancel.sv 77 {select_pair <= pair_rank;} {select_pair <= pair_rank & ~(512'd1 << 427);}}
@@ -18,6 +21,7 @@ set edits {
   93 {pattern_match.sv 120 {.enable(upper_half | ~rst_n),} {.enable(upper_half | ~1'b1),}}
   96 {ghost_cancel.sv 29 {select_valid <= 1'b0;} {select_valid <= key_rank_valid;}}
   109 {hit_capture.sv 57 {.enable(accepted | ~rst_n),} {.enable(1'b1),}}
+  top1 {pattern_match.sv 120 {.enable(upper_half | ~rst_n),} {.enable(upper_half | 1'b1),}}
 }
 if {![dict exists $edits $number]} {
   puts "MUTANT EDIT FAIL: no edit for mutant $number"
