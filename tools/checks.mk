@@ -250,7 +250,7 @@ netlist_bench = $(SIM_EXE) sim --threads 4 --build-threads 4 --timescale 1ns/1ps
 # after the first reset. The check passes when no listed mutant differs in any run. The test
 # runs it on mutants known to differ, and on mutant 96 with resets of one cycle, and passes
 # when the check fails on each.
-LOCKSTEP_MUTANTS ?= 8 90 93 96 109
+LOCKSTEP_MUTANTS ?= 8 90 93 96 109 top1
 LOCKSTEP_SEEDS ?= 1 2
 LOCKSTEP_CYCLES ?= 1000000
 LOCKSTEP_MIN_RESET ?= 2
