@@ -13,9 +13,14 @@ if {$number eq "" || $out_dir eq ""} {
 # The top's own run numbers its mutants apart: top1 is the top's mutant 1 ('~rst_n' stuck at 1 in
 # u_seg3), and also stands for its 98 and 107 (rst_n stuck at 0 there, in u_seg2 and u_seg4),
 # which make the same edit in another instance of the partition.
+# Mutant 28 inverts the last level of the two-or-more tree in exactly_one, so that group 6 takes
+# two or more beaten-by bits for one. The report names neither the slot nor the level: the edit
+# takes the last level and slot 3.
 set edits {
   8 {pattern_match.sv 120 {.enable(upper_half | ~rst_n),} {.enable(upper_half | rst_n),}}
   18 {ghost_cancel.sv 77 {select_pair <= pair_rank;} {select_pair <= pair_rank & ~(512'd1 << 427);}}
+  28 {seg_select.sv 126 {assign is_second[i] = exactly_one(beaten_by);}
+      {assign is_second[i] = (g == 6 && i == 3) ? (|beaten_by) & ~exactly_one(beaten_by) : exactly_one(beaten_by);}}
   90 {hit_stretch.sv 78 {.enable(image_valid | stretched_valid | ~rst_n),}
       {.enable(image_valid | stretched_valid | 1'b1),}}
   93 {pattern_match.sv 120 {.enable(upper_half | ~rst_n),} {.enable(upper_half | ~1'b1),}}
