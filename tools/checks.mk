@@ -248,7 +248,7 @@ netlist_bench = $(SIM_EXE) sim --threads 4 --build-threads 4 --timescale 1ns/1ps
 # Each mutant is edited into a renamed copy of the partition's RTL and simulated beside the
 # unchanged partition on the same random traffic, and every output is compared in every cycle
 # after the first reset. The check passes when no listed mutant differs in any run. The test
-# runs it on mutants known to differ, and on mutant 96 with resets of one cycle, and passes
+# runs it on mutants known to differ (18 and 28), and on mutant 96 with resets of one cycle, and passes
 # when the check fails on each.
 LOCKSTEP_MUTANTS ?= 8 90 93 96 109 top1
 LOCKSTEP_SEEDS ?= 1 2
@@ -292,6 +292,6 @@ lockstep_caught = if $(MAKE) --no-print-directory mutant-lockstep LOCKSTEP_MUTAN
   for mutant in $(1); do grep -q '^LOCKSTEP DIFFER' $(LOCKSTEP_DIR)/mutant_$$mutant.seed_1.reset_$(2).log \
   || { echo "FAIL: the mutant lockstep failed on $(3) without finding a difference"; exit 1; }; done
 mutant-lockstep-test:
-	@$(call lockstep_caught,18,2,mutant 18)
+	@$(call lockstep_caught,18 28,2,mutants 18 and 28)
 	@$(call lockstep_caught,96,1,mutant 96 under resets of one cycle)
-	@echo "PASS: the mutant lockstep found mutant 18, and mutant 96 under resets of one cycle, differing"
+	@echo "PASS: the mutant lockstep found mutants 18 and 28, and mutant 96 under resets of one cycle, differing"
