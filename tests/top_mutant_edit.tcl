@@ -12,7 +12,8 @@ if {$number eq "" || $out_dir eq ""} {
 # capture while the zone path sees it inverted. Mutant 25 takes hit[3] as 0 in the term
 # '!hit[n]' of fits[2] alone, for zone bank 0 and key 18, so the condition names the loop
 # indices of that one term. Edit 18-reader inverts the bit for the zone path alone, which the
-# lockstep and the proof must both find.
+# lockstep and the proof must both find. Mutant 19 holds the test enable of the zone merge's slot gate
+# at 1, which sign-off names by the scan enable net at that gate's SCE pin.
 set edits {
   18 {
     {top/oshakati_tf.sv 199 {end} {end else begin captured_straight_en[0] <= !captured_straight_en[0]; end}}
@@ -25,6 +26,9 @@ set edits {
   }
   25 {
     {top/zone_match.sv 114 {!hit[n]} {!(hit[n] && !(z == 0 && k == 18 && j == 2 && n == 3))}}
+  }
+  19 {
+    {top/zone_merge.sv 249 {.test_enable(scan_en),} {.test_enable(1'b1),}}
   }
 }
 if {$number ne "none" && ![dict exists $edits $number]} {
