@@ -1,8 +1,8 @@
 # Lockstep and proof of the top's surviving mutants
 
 # Each mutant is edited into a copy of rtl/ and run through the release lockstep against 1.2,
-# with one seed and one length for every copy. The check runs the unedited copy and passes on
-# SAME. The test passes when mutant 25 and the reader-only inversion of STRAIGHT_EN bit 0 are
+# with one seed and one length for every copy. The check runs the unedited copy and mutant 19
+# (the slot gate's test enable held, so that the gate stays open) and passes when both are SAME. The test passes when mutant 25 and the reader-only inversion of STRAIGHT_EN bit 0 are
 # reported DIFFER, and when the equivalence checker proves mutant 18 equal to the top from a
 # clk-domain reset on, while the reader-only inversion ends that proof with a trace. Mutant 18
 # must give SAME in the lockstep, as the proof says.
@@ -81,9 +81,10 @@ top_mutant_proof = proof=$$(realpath $(TOP_MUTANT_DIR))/proof_$(1); rm -rf $$pro
 .PHONY: top-mutant-lockstep top-mutant-lockstep-test
 top-mutant-lockstep: release-lockstep-sources $(RELEASE_LOCKSTEP_KIT)
 	@mkdir -p $(TOP_MUTANT_DIR)
-	@echo "Top mutant lockstep of the unedited copy: seed $(TOP_MUTANT_SEED), $(TOP_MUTANT_CYCLES) cycles after the table preload"
+	@echo "Top mutant lockstep of the unedited copy and mutant 19: seed $(TOP_MUTANT_SEED), $(TOP_MUTANT_CYCLES) cycles after the table preload"
 	@$(call top_mutant_lockstep,none,SAME)
-	@echo "TOP MUTANT LOCKSTEP PASS: the unedited copy of rtl/ matches release 1.2, seed $(TOP_MUTANT_SEED), $(TOP_MUTANT_CYCLES) cycles"
+	@$(call top_mutant_lockstep,19,SAME)
+	@echo "TOP MUTANT LOCKSTEP PASS: the unedited copy of rtl/ and mutant 19 match release 1.2, seed $(TOP_MUTANT_SEED), $(TOP_MUTANT_CYCLES) cycles"
 
 top-mutant-lockstep-test: release-lockstep-sources $(RELEASE_LOCKSTEP_KIT)
 	@mkdir -p $(TOP_MUTANT_DIR)
