@@ -70,6 +70,8 @@ LAYOUT_RESULTS = $(LEVEL_BUILD)/results/$(PLATFORM)/$(DESIGN_NAME)/$(VARIANT)
 include $(PROJECT_DIR)/tools/tools.mk
 include $(PROJECT_DIR)/tools/checks.mk
 include $(PROJECT_DIR)/tools/release_lockstep.mk
+include $(PROJECT_DIR)/tools/release_equivalence.mk
+include $(PROJECT_DIR)/tools/top_mutant_lockstep.mk
 
 # Call the flow's do- targets, which run a stage from the saved database of the one
 # before without looking at dates, so that this file alone decides what is out of date.

@@ -576,7 +576,8 @@ Status of rows Q1 to Q10 at release 2.0:
   the workload, register traffic, table reloads, TRACKS_OFF changes and every reset kind, and is
   seen to fail on a tie-break, a clock gate opened on the wrong phase and a rank cut by one bit
   (``make release-lockstep-test``). The equivalence checker compared 2.0 with 1.2 step by step
-  (run ``equivalence_2_0``); it was not run on the planted differences.
+  (run ``equivalence_2_0``); ``make release-equivalence`` repeats those steps, and its test fails
+  a proved step on one planted bit (run ``equivalence_2_0_repeat``).
 - Q3: every new gate uses the clock-gate wrapper with its test enable on ``scan_en`` and the reset
   load in its enable. Four-state reset simulation and scan shift through all 72 chains pass on the
   2.0 layouts.

@@ -3,12 +3,14 @@ Run equivalence_2_0: release 2.0 against release 1.2 where registers correspond
 
 The equivalence checker compared the 2.0 RTL with the 1.2 RTL (``rtl/`` at commit 96c0d13, which
 equals the sources that the 1.x build tree writes) while the 2.0 RTL was being written, on the
-working trees of commit 8773121. Each job took a reference of each side from synthesis's own
-reader (``gatesyn ref``, with every slow library of the level), held ``scan_en`` at 0, listed
-``clk`` and ``ctl_clk``, and paired registers by name. The checker cannot prove two designs equal
-when their registers do not pair one to one, so each level was taken in steps, each step changing
-one kind of thing. No make target repeats these jobs, and the checker was not shown failing on a
-planted difference here; the release lockstep was (``make release-lockstep-test``).
+working trees of commit 8773121. Each job took a reference of the golden side from synthesis's
+own reader (its reference writer, with every slow library of the level) and a synthesized or placed
+netlist of the other, held ``scan_en`` at 0, listed the level's clocks (``clk``, and ``ctl_clk``
+at the top), and paired registers by name. The checker cannot prove two designs equal when their
+registers do not pair one to one, so each level was taken in steps, each step changing one kind
+of thing. ``make release-equivalence`` repeats these jobs from committed sources, and its test
+shows the checker failing a proved step on a planted difference (run
+``equivalence_2_0_repeat``).
 
 Partition
 ---------

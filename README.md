@@ -107,17 +107,17 @@ Closed in release 2.0 (physical plan, Recovery plan for release 2.0; `runs/recov
 - Function: the locked bench at RTL and on the synthesized and routed netlists of both levels
   (sign-off's bench and gatesim in `release_2_0`); the release lockstep of 1.2 against 2.0 at
   every port (`make release-lockstep`, `-test` with three planted differences); the equivalence
-  of 2.0 against 1.2 step by step (`runs/equivalence_2_0.rst`); the partition's surviving mutants
-  in lockstep (`make mutant-lockstep`, `-test` finds mutant 18 and mutant 96).
+  of 2.0 against 1.2 step by step (`runs/equivalence_2_0.rst`, repeated from committed sources
+  by `make release-equivalence`); a test for every mutant that survives the locked bench
+  (`runs/mutants_3.rst`).
 - Everything closed in 1.0 to 1.2 stays closed, with the 1.x build tree, the fold and the export
   targets.
 
 Open and known weaknesses:
 - The equivalence checker did not prove the whole of 2.0 equal to 1.2 in one job: it cannot pair
-  registers that the change removed or now holds between reads. Each step is proved or listed in
-  `runs/equivalence_2_0.rst`, and equality at the ports rests on the lockstep and the bench. No
-  make target repeats the equivalence steps, and they were not shown failing on a planted
-  difference.
+  registers that the change removed or now holds between reads, and the sequential job of the
+  whole top ends undecided. Each step is proved or listed in `runs/equivalence_2_0.rst`, and
+  equality at the ports rests on the lockstep and the bench.
 - After the one rebudget the top's control inputs reach `u_seg4` 2.645 ns after its mean clock,
   0.445 ns beyond the 2.2 ns budget, and reach `u_seg2` 0.109 ns after it, 0.041 ns short of
   the 0.15 ns minimum. Flat setup and hold on those paths pass (+1.598 ns and +0.091 ns worst of
@@ -126,10 +126,11 @@ Open and known weaknesses:
 - The top's global route leaves 14 gcell edges over the capacity that the layer adjustments
   leave, each with free tracks; the route check now takes such a route, and detailed routing
   ends with no violation.
-- The top's mutants 18, 19 and 25 and the partition's 28 survive the locked bench. 19 (a gate's
-  test enable held) changes nothing at the ports; the partition's 18 and 28 are found by the
-  lockstep; the top's 18 (a straight-pattern enable inverted) and 25 (one hit term of zone 0, key
-  18) have no test that finds them.
+- Mutants that survive the locked bench: the partition's 8, 18, 28, 90, 93, 96 and 109, and the
+  top's 1, 18, 19, 25, 98 and 107 (`runs/mutants_3.rst`). The partition's 18, 28 and 96 and the
+  top's 25 are found by lockstep runs, and the top's 18 is proved to change no port from a reset
+  on. The partition's 8, 90, 93 and 109, the top's 1, 98 and 107 (a pattern-match gate held open)
+  and the top's 19 change no output in lockstep runs, but none is proved equal.
 - The partition's hit delay cells switch with their hits and raise its combinational power to
   2.89 mW of its 5.73 mW; the power saving of the clock gates rests on the workload, which is
   idle most of the time, and would be smaller under continuous traffic.
@@ -157,8 +158,10 @@ versions and the step that each runs are in [tools/README.rst](tools/README.rst)
 | `make LEVEL=seg_finder final abstract` | the partition to GDS and its views for the top |
 | `make LEVEL=oshakati_tf final` | the top to GDS |
 | `make LEVEL=oshakati_tf checks` | the own checks on the routed layouts, flat timing included |
-| `make mutant-lockstep` | the partition's surviving mutants, edited into the RTL, in lockstep with the unchanged partition (`-test` runs mutants known to differ) |
+| `make mutant-lockstep` | the partition's surviving mutants, edited into the RTL, in lockstep with the unchanged partition (`-test` finds mutants 18, 28 and 96) |
 | `make release-lockstep` | the 1.2 RTL from the 1.x build tree beside `rtl/`, every output compared on both edges of both clocks (`-test` plants three differences; needs a full clone) |
+| `make top-mutant-lockstep` | the top's surviving mutants in the release lockstep (`-test` finds mutant 25 and proves mutant 18 with the equivalence checker; needs a full clone) |
+| `make release-equivalence` | the equivalence steps of 2.0 against 1.2 in the release record, from the 1.2 RTL, `rtl/` and the patches in `tests/cases/equivalence/`, each against its recorded outcome (`-test` plants one difference; needs a full clone) |
 | `make generated` | the partition's sign-off budget rows and feed points |
 | `make views` | the hand-off views below |
 | `make table-port-check` | the bench's collide run with the table port assertion (`-test` plants a fault) |
