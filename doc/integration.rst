@@ -74,8 +74,12 @@ file                            content
 =============================== ============================================
 
 The Liberty views carry no driving cell on the clock port, so their arcs start
-at the clock pin. The partition's views are the ones that the top was built
-and signed off with.
+at the clock pin. Each corner's view is written with only that corner's cells
+loaded, because with several corners loaded the fast view would take the slow
+clock-to-output and hide hold misses at the top. In the release run
+``release_2_0_clean`` the partition's ``seg_first`` rises 2.970 ns after the
+clock at ss, 1.613 ns at tt and 1.072 ns at ff (smallest load and slew). The
+partition's views are the ones that the top was built and signed off with.
 
 Outline and pins
 ----------------

@@ -71,4 +71,4 @@ recovery_8,both,signoff,+1.599,0.00,+0.052,-,-,-,593ebb7
 release_2_0_record,both,signoff,+1.599,0.00,+0.052,-,0,-,29e2144
 release_2_0,both,signoff,+1.599,0.00,+0.052,-,0,-,d769085
 equivalence_2_0_repeat,both,equivalence,-,-,-,-,-,-,25d49f4
-mutants_3,both,mutants,-,-,-,-,-,-,ea90321
+mutants_3,both,function,-,-,-,-,-,-,ea90321
