@@ -72,3 +72,7 @@ release_2_0_record,both,signoff,+1.599,0.00,+0.052,-,0,-,29e2144
 release_2_0,both,signoff,+1.599,0.00,+0.052,-,0,-,d769085
 equivalence_2_0_repeat,both,equivalence,-,-,-,-,-,-,25d49f4
 mutants_3,both,function,-,-,-,-,-,-,ea90321
+release_2_0_clean,both,signoff,+1.599,0.00,+0.052,-,0,-,16d5bf7
+release_1_2_clean,oshakati_tf,signoff,+1.427,0.00,+0.052,-,0,-,16d5bf7
+release_1_1_clean,oshakati_tf,signoff,+1.427,0.00,+0.052,-,0,-,16d5bf7
+release_1_clean,oshakati_tf,signoff,+1.447,0.00,+0.052,-,0,-,16d5bf7

@@ -19,16 +19,17 @@ cycles, and a new image enters every two cycles.
 | 1.2 | `13fa1ce` | `release_1_2` | TRACKS_OFF (CONTROL bit 8) and REVISION (INFO 11:8, value 1), as a metal-only ECO on 13 spare gates of the 1.1 top; the four points of the 1.1 release review |
 | 2.0 | `d769085` | `release_2_0` | new base layers of both levels with the function of 1.2: clock gating, smaller comparator and rank logic, one buffer and one delay cell per hit bit, spares in the partition, sign-off's extraction in every stage, partition budgets derived again |
 
-**Release 2.0 is signed off.** One `make signoff SIGNOFF_FLAGS=--release` on a clone of commit
-`d769085` (run `release_2_0`) gave SIGNOFF PASS for `seg_finder` and `oshakati_tf` with the
-release bars and the record check, passed the project's own checks on the routed layouts (scan
-shift through all 72 chains, four-state reset, insertion and skew, flat timing across both
-levels) and built the views: MAKE SIGNOFF PASS. Its layouts were built in that clone from
-committed files at `29e2144` by the run `release_2_0_record` (`make signoff SIGNOFF_FLAGS=--record`,
-SIGNOFF PASS at both levels); the release commit adds only the recorded figures, so the release
-run found every layout up to date and signed off the same files. `runs/release_2_0.rst` is the
-release record with 1.2 beside it. CI (`.ci/run` on a clean clone with an empty HOME, 4
-threads) passed at `29e2144` in 927 s; later commits change documents and the run table only.
+**Release 2.0 is signed off.** One `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
+commit `16d5bf7`, with an empty `build/` and the specification's locked limits beside it (run
+`release_2_0_clean`), built both levels from committed files and gave SIGNOFF PASS for
+`seg_finder` and `oshakati_tf` with the release bars, the lock check and the record check. It
+passed the project's own checks on the routed layouts (scan shift through all 72 chains,
+four-state reset, insertion and skew, flat timing across both levels) and built the views: MAKE
+SIGNOFF PASS in 50 minutes. Its routed layouts equal those of the release run `release_2_0` at
+the release commit `d769085` (DEF byte for byte, GDS but for time stamps), whose figures
+`runs/signoff.csv` records. `runs/release_2_0.rst` is the release record with 1.2 beside it, and
+`runs/release_2_0_clean.rst` the clean run.
+CI (`.ci/run` on a clean clone with an empty HOME, 4 threads) passed at `ff2f2ef` in 939 s.
 
 Every target of 2.0 is met. The RTL keeps the function of 1.2 at every port and register read
 (release lockstep, three seeds of 300,000 cycles, and seen failing on three planted
@@ -36,10 +37,10 @@ differences), and INFO reads REVISION 1 as in 1.2, which is intended (integratio
 
 Releases 1.0 to 1.2 are rebuilt from their build tree, commit `7c993f2`, which `make
 signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` export from the repository's history into
-`build/release_1x/tree` and run there; **these targets need a full clone**. They gave SIGNOFF
-PASS from the fold's commit (runs `release_1_2_repeat`, `release_1_1_export`,
-`release_1_export`). They were not run again at the 2.0 commit; the targets and the exported tree
-are unchanged since the fold.
+`build/release_1x/tree` and run there; **these targets need a full clone**. In the clone of
+`release_2_0_clean`, after that run, each gave SIGNOFF PASS at both levels with the release bars
+and the record check against the tree's own run table, and MAKE SIGNOFF PASS (runs
+`release_1_2_clean`, `release_1_1_clean` and `release_1_clean`).
 
 ## Targets of release 2.0
 
@@ -81,8 +82,8 @@ The partition's 20,707 cells are 21,037 placed less its 330 spares; the top keep
 
 SRAM figures rest on the macros' typical-only view and are estimates. The flat figures
 come from the project's flat timing check on the 2.0 layouts, which extracts as sign-off
-does; it ran on the build machine's tree at commit `29e2144`, whose layouts are byte-equal
-to those of the release run.
+does, in run `release_2_0_clean`; the insertion and skew figures come from the clock insertion
+check of the same run.
 
 ## State
 
@@ -134,7 +135,6 @@ Open and known weaknesses:
 - The partition's hit delay cells switch with their hits and raise its combinational power to
   2.89 mW of its 5.73 mW; the power saving of the clock gates rests on the workload, which is
   idle most of the time, and would be smaller under continuous traffic.
-- The 1.x export targets were not run again at the 2.0 commit.
 - A write of TRACKS_OFF one cycle late would still meet the specification, so no test catches
   such a delay. REVISION reads 0 on both 1.0 and 1.1.
 - Skew is read between arrivals midway between early and late. The SRAM address and mask pins
