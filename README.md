@@ -28,8 +28,11 @@ four-state reset, insertion and skew, flat timing across both levels) and built 
 SIGNOFF PASS in 50 minutes. Its routed layouts equal those of the release run `release_2_0` at
 the release commit `d769085` (DEF byte for byte, GDS but for time stamps), whose figures
 `runs/signoff.csv` records. `runs/release_2_0.rst` is the release record with 1.2 beside it, and
-`runs/release_2_0_clean.rst` the clean run.
-CI (`.ci/run` on a clean clone with an empty HOME, 4 threads) passed at `ff2f2ef` in 939 s.
+`runs/release_2_0_clean.rst` the clean run. After the build machine was replaced, the same
+command on a clean clone of commit `6fadbc0` on the new machine (run `release_2_0_head`, 82
+minutes) gave the same verdicts and the same figures (`runs/release_2_0_head.rst`).
+CI (`.ci/run` on a clean clone with an empty HOME, 4 threads) passed at `6fadbc0` on the new
+machine in 1,410 s, and at `ff2f2ef` on the old one in 939 s.
 
 Every target of 2.0 is met. The RTL keeps the function of 1.2 at every port and register read
 (release lockstep, three seeds of 300,000 cycles, and seen failing on three planted
@@ -40,7 +43,9 @@ signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` export from the reposito
 `build/release_1x/tree` and run there; **these targets need a full clone**. In the clone of
 `release_2_0_clean`, after that run, each gave SIGNOFF PASS at both levels with the release bars
 and the record check against the tree's own run table, and MAKE SIGNOFF PASS (runs
-`release_1_2_clean`, `release_1_1_clean` and `release_1_clean`).
+`release_1_2_clean`, `release_1_1_clean` and `release_1_clean`). In the clone of
+`release_2_0_head`, `make signoff-1.2` and `make signoff-1.1` did the same again (runs
+`release_1_2_head` and `release_1_1_head`).
 
 ## Targets of release 2.0
 
@@ -133,7 +138,8 @@ Open and known weaknesses:
   on. The partition's 8, 90, 93 and 109, the top's 1, 98 and 107 (a pattern-match gate held open)
   and the top's 19 change no output in lockstep runs, but none is proved equal.
 - The partition's hit delay cells switch with their hits and raise its combinational power to
-  2.89 mW of its 5.73 mW; the power saving of the clock gates rests on the workload, which is
+  2.89 mW of its 5.73 mW, and its worst static drop to 0.035% (0.0094% in 1.2), at a delay cell
+  by the south edge, where they stand along the pins; the power saving of the clock gates rests on the workload, which is
   idle most of the time, and would be smaller under continuous traffic.
 - A write of TRACKS_OFF one cycle late would still meet the specification, so no test catches
   such a delay. REVISION reads 0 on both 1.0 and 1.1.
