@@ -13,7 +13,7 @@ command                                         run                          res
 ``make signoff SIGNOFF_FLAGS=--release``        ``release_2_0_head``         PASS      4,890
 ``make signoff-1.2 SIGNOFF_FLAGS=--release``    ``release_1_2_head``         PASS      5,817
 ``make signoff-1.1 SIGNOFF_FLAGS=--release``    ``release_1_1_head``         PASS      3,872
-``make signoff-1.0 SIGNOFF_FLAGS=--release``    ``release_1_head``           running   -
+``make signoff-1.0 SIGNOFF_FLAGS=--release``    ``release_1_head``           PASS      3,839
 =============================================== ============================ ========= ========
 
 Commit 6fadbc0 differs from 16d5bf7, the commit of ``release_2_0_clean``, in records, documents,
@@ -107,7 +107,18 @@ The 1.1 top gives setup +1.427 ns, hold +0.052 ns, shift setup +9.617 ns, 39,267
 Release 1.0
 -----------
 
-``make signoff-1.0`` was running when this record was written; its result is not recorded here.
+``release_1_head`` found the 1.0 layouts up to date in the exported tree::
+
+  PASS  record       16 of 16 items passed
+  SIGNOFF PASS seg_finder: 29 passed; not applicable: lock, frozen, macros, levels, faults
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS oshakati_tf: 30 passed; not applicable: lock, frozen, rebuilt, faults
+  SCAN SHIFT PASS: 15 chains, 1355 cycles shifted
+  SCAN SHIFT PASS: 72 chains, 1455 cycles shifted
+  MAKE SIGNOFF PASS: both levels of release 1.0 signed off, own checks passed, views built
+
+The 1.0 top gives setup +1.447 ns, hold +0.052 ns, shift setup +9.616 ns, 38,671 placed cells,
+113.38 mW and 0.74% IR drop, as in ``release_1_clean``.
 
 
 CI

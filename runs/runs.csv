@@ -79,3 +79,4 @@ release_1_clean,oshakati_tf,signoff,+1.447,0.00,+0.052,-,0,-,16d5bf7
 release_2_0_head,both,signoff,+1.599,0.00,+0.052,-,0,-,6fadbc0
 release_1_2_head,oshakati_tf,signoff,+1.427,0.00,+0.052,-,0,-,6fadbc0
 release_1_1_head,oshakati_tf,signoff,+1.427,0.00,+0.052,-,0,-,6fadbc0
+release_1_head,oshakati_tf,signoff,+1.447,0.00,+0.052,-,0,-,6fadbc0

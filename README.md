@@ -44,8 +44,8 @@ signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` export from the reposito
 `release_2_0_clean`, after that run, each gave SIGNOFF PASS at both levels with the release bars
 and the record check against the tree's own run table, and MAKE SIGNOFF PASS (runs
 `release_1_2_clean`, `release_1_1_clean` and `release_1_clean`). In the clone of
-`release_2_0_head`, `make signoff-1.2` and `make signoff-1.1` did the same again (runs
-`release_1_2_head` and `release_1_1_head`).
+`release_2_0_head`, on the new machine, all three did the same again (runs `release_1_2_head`,
+`release_1_1_head` and `release_1_head`).
 
 ## Targets of release 2.0
 
