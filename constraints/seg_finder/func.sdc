@@ -25,14 +25,17 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports clk]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
 
-# Apply the port budgets, one row of the table a group of ports
+# Apply the function-mode port budgets, one row of the table a group of ports
 # The flow repairs hold for both modes from these constraints, so there an input takes
 # the scan shift mode's -min of 0.0 where its own budget is higher.
 set outside [at_mean_arrival clk]
 set table [open [file join [file dirname [file normalize [info script]]] budgets.csv]]
 gets $table
 while {[gets $table line] > 0} {
-  lassign [split $line ,] group direction patterns max_ns min_ns
+  lassign [split $line ,] mode group direction patterns max_ns min_ns
+  if {$mode ne "func"} {
+    continue
+  }
   if {[info exists ::scan_shift_paths]} {
     set min_ns [expr {min($min_ns, 0.0)}]
   }

@@ -22,22 +22,24 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports clk]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
 
-# Give every port 20 ns each way
+# Apply the shift-mode port budgets, one row of the table a group of ports
+# The top's own ports take 20 ns each way in this mode, so the partition's pins get half the
+# period to leave room for the top's wires.
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 20.0 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0.0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 20.0 [all_outputs]
-set_output_delay {*}$outside -min 0.0 [all_outputs]
-
-# Take the earlier hold budgets of the function mode
-# Hold does not follow the period, so an input that the top can drive before the mean clock
-# arrival in function mode can be that early while it shifts too.
 set table [open [file join [file dirname [file normalize [info script]]] budgets.csv]]
 gets $table
 while {[gets $table line] > 0} {
-  lassign [split $line ,] group direction patterns max_ns min_ns
-  if {$direction eq "input" && $min_ns < 0.0} {
-    set_input_delay {*}$outside -min $min_ns [get_ports $patterns]
+  lassign [split $line ,] mode group direction patterns max_ns min_ns
+  if {$mode ne "shift"} {
+    continue
+  }
+  set ports [get_ports $patterns]
+  if {$direction eq "input"} {
+    set_input_delay {*}$outside -max $max_ns $ports
+    set_input_delay {*}$outside -min $min_ns $ports
+  } else {
+    set_output_delay {*}$outside -max $max_ns $ports
+    set_output_delay {*}$outside -min $min_ns $ports
   }
 }
 close $table
