@@ -38,9 +38,10 @@ FAULT_DELAY_CELLS = 4
 
 .PHONY: checks checks-test check-netlists check-parasitics check-chains
 .PHONY: scan-check scan-check-test reset-check reset-check-test
-.PHONY: clock-check clock-check-test flat-timing flat-timing-test
-checks: scan-check reset-check clock-check flat-timing
-checks-test: scan-check-test reset-check-test clock-check-test flat-timing-test
+.PHONY: clock-check clock-check-test flat-timing flat-timing-test budget-check budget-check-test
+# The port budget check reads the partition instances, so only the top runs it.
+checks: scan-check reset-check clock-check flat-timing $(if $(IS_TOP),budget-check)
+checks-test: scan-check-test reset-check-test clock-check-test flat-timing-test $(if $(IS_TOP),budget-check-test)
 
 # Netlists of the layouts
 # Each is written again when its layout is newer.
@@ -184,11 +185,12 @@ clock-check-test: $(FAULTS)/clock_delay.v check-parasitics $(if $(IS_TOP),$(SRAM
 # Flat timing in both modes
 # Both modes run, and the check fails if either does.
 CHECK_MODES = func shift
+BUDGETS_FILE = $(PROJECT_DIR)/constraints/$(PARTITION)/budgets.csv
 flat-timing: check-netlists check-parasitics $(if $(IS_TOP),$(SRAM_LIBS))
 	@failed=0; for mode in $(CHECK_MODES); do \
-	  $(call timing_env,slow fast,$(CHECK_NETLISTS)) MODE=$$mode \
-	    SDC_FILE=$(PROJECT_DIR)/constraints/$(LEVEL)/$$mode.sdc BUDGETS_FILE=$(PROJECT_DIR)/constraints/$(PARTITION)/budgets.csv \
-	    REPORT_FILE=$(CHECKS)/flat_timing_$$mode.csv BUDGET_REPORT_FILE=$(CHECKS)/flat_budgets_$$mode.csv $(PNR) $(PROJECT_DIR)/scripts/flat_timing.tcl \
+	  $(call timing_env,$(CHECK_CORNERS),$(CHECK_NETLISTS)) MODE=$$mode \
+	    SDC_FILE=$(PROJECT_DIR)/constraints/$(LEVEL)/$$mode.sdc BUDGETS_FILE=$(BUDGETS_FILE) \
+	    REPORT_FILE=$(CHECKS)/flat_timing_$$mode.csv $(PNR) $(PROJECT_DIR)/scripts/flat_timing.tcl \
 	    2>&1 | tee $(CHECKS)/flat_timing_$$mode.log | grep -E '^(Design|Parasitics|Found|Mode|Flat|FLAT|Error|\[ERROR)'; \
 	  grep -q '^FLAT TIMING PASS' $(CHECKS)/flat_timing_$$mode.log || failed=1; \
 	done; \
@@ -197,11 +199,43 @@ flat-timing: check-netlists check-parasitics $(if $(IS_TOP),$(SRAM_LIBS))
 
 flat-timing-test: $(FAULTS)/clock_delay.v check-parasitics $(if $(IS_TOP),$(SRAM_LIBS))
 	@$(call timing_env,slow fast,$(CLOCK_FAULT_NETLISTS)) MODE=func \
-	  SDC_FILE=$(PROJECT_DIR)/constraints/$(LEVEL)/func.sdc BUDGETS_FILE=$(PROJECT_DIR)/constraints/$(PARTITION)/budgets.csv \
+	  SDC_FILE=$(PROJECT_DIR)/constraints/$(LEVEL)/func.sdc BUDGETS_FILE=$(BUDGETS_FILE) \
 	  REPORT_FILE=$(FAULTS)/flat_timing_func.csv $(PNR) $(PROJECT_DIR)/scripts/flat_timing.tcl \
 	  > $(FAULTS)/flat_timing.log 2>&1; status=$$?; \
 	  grep -E '^(Mode .*worst|FLAT)' $(FAULTS)/flat_timing.log; \
 	  $(call caught,$(FAULTS)/flat_timing.log,FLAT TIMING,$$status,a flop clocked late)
+
+# Port budgets of every partition pin
+# Each mode runs in a session of its own at every corner, and the check fails if either does.
+# The test runs shift mode on a copy of the table whose chains budget is just under what the
+# 2.0 layouts show, and passes when the check fails on that group.
+BUDGET_FAULT_TABLE = $(PROJECT_DIR)/tests/cases/budgets/shift_chains_tight.csv
+BUDGET_LINES = ^(Design|Parasitics|Found|Mode|Port|PORT|Error|\[ERROR)|^[a-z_]+ +(direction|input|output) +(side|max|min)[[:space:]]
+# $(1) mode, $(2) budget table, $(3) per-port record, $(4) summary
+port_budgets = $(call timing_env,$(CHECK_CORNERS),$(CHECK_NETLISTS)) MODE=$(1) \
+  SDC_FILE=$(PROJECT_DIR)/constraints/$(LEVEL)/$(1).sdc BUDGETS_FILE=$(2) PORT_REPORT_FILE=$(3) SUMMARY_FILE=$(4) \
+  $(PNR) $(PROJECT_DIR)/scripts/port_budgets.tcl
+budget-check: $(if $(IS_TOP),check-netlists check-parasitics $(SRAM_LIBS))
+	@test -n "$(IS_TOP)" || { echo "PORT BUDGETS FAIL: $(LEVEL) holds no partition instance; run it with LEVEL=oshakati_tf"; exit 1; }
+	@failed=0; for mode in $(CHECK_MODES); do \
+	  start=$$(date +%s); \
+	  $(call port_budgets,$$mode,$(BUDGETS_FILE),$(CHECKS)/port_budgets_$$mode.csv,$(CHECKS)/port_budgets_summary_$$mode.csv) \
+	    2>&1 | tee $(CHECKS)/port_budgets_$$mode.log | grep -E '$(BUDGET_LINES)'; \
+	  echo "Port budgets: mode $$mode took $$(( $$(date +%s) - start )) s"; \
+	  if ! grep -q '^PORT BUDGETS PASS' $(CHECKS)/port_budgets_$$mode.log; then failed=1; \
+	    grep -q '^PORT BUDGETS FAIL' $(CHECKS)/port_budgets_$$mode.log || echo "Port budgets: mode $$mode ended without a verdict"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "PORT BUDGETS FAIL: see $(CHECKS)/port_budgets_*.log"; exit 1; fi; \
+	echo "PORT BUDGETS PASS: $(CHECK_MODES)"
+
+budget-check-test: $(if $(IS_TOP),check-netlists check-parasitics $(SRAM_LIBS))
+	@test -n "$(IS_TOP)" || { echo "FAIL: $(LEVEL) holds no partition instance; run it with LEVEL=oshakati_tf"; exit 1; }
+	@mkdir -p $(FAULTS)
+	@$(call port_budgets,shift,$(BUDGET_FAULT_TABLE),$(FAULTS)/port_budgets_shift.csv,$(FAULTS)/port_budgets_summary_shift.csv) \
+	  > $(FAULTS)/port_budgets.log 2>&1; status=$$?; \
+	  grep -E '^(Port budgets: FAIL|PORT)' $(FAULTS)/port_budgets.log; \
+	  grep -q '^Port budgets: FAIL shift chains output max' $(FAULTS)/port_budgets.log || status=0; \
+	  $(call caught,$(FAULTS)/port_budgets.log,PORT BUDGETS,$$status,a chains budget under what is seen)
 
 # Table port collision check on the RTL
 # The bench's collide run with a bound assertion on every table wrapper, in the simulator,

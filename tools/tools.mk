@@ -10,9 +10,10 @@ PNR = $(PNR_EXE) -exit -no_init -no_splash -threads $(NUM_CORES)
 # Clock tree skew bound
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. A level that sets
 # CLOCK_MAX_SKEW gets the bound; the first two options are its defaults, written out because
-# CTS_ARGS replaces the flow's own.
+# CTS_ARGS replaces the flow's own, so a level's CTS_BUF_LIST is passed here too.
 ifneq ($(CLOCK_MAX_SKEW),)
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew $(CLOCK_MAX_SKEW)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew $(CLOCK_MAX_SKEW) \
+  $(if $(CTS_BUF_LIST),-buf_list {$(strip $(CTS_BUF_LIST))})
 endif
 
 # Synthesis
