@@ -17,6 +17,8 @@ export PDK_ROOT ?= /opt/pdk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
+upper = $(shell echo $(1) | tr a-z A-Z)
+
 # Kit
 export KIT_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 export KIT_SLOW_LIB = $(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -46,6 +48,22 @@ ifneq ($(LEVEL),$(PARTITION))
 LEVEL_INPUTS = $(PARTITION_LEF) $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB) $(PARTITION_TYP_LIB) \
   $(SRAM_LIBS) $(SRAM_LEFS)
 endif
+
+# Budgeted models of the partition that the top's flow times beside its views
+# Each corner's model is its view with every port's arcs set from the function-mode budgets,
+# counted from the clock pin plus the mean insertion of the routed partition at that corner.
+BUDGET_MODELS = $(PROJECT_DIR)/build/$(PARTITION)/budget
+export BUDGET_LIB_slow = $(BUDGET_MODELS)/$(PARTITION)_budget_slow.lib
+export BUDGET_LIB_fast = $(BUDGET_MODELS)/$(PARTITION)_budget_fast.lib
+PARTITION_ROUTED = $(PROJECT_DIR)/build/$(PARTITION)/results/$(PLATFORM)/$(PARTITION)/base/6_final.odb
+BUDGET_PERIOD = 12.475
+# Planned clock latency at a partition's clock pin: the mean arrival at its registers less its
+# insertion, 4.9 and 1.8 ns less 1.9 and 0.7 ns at ss and ff in release 2.0's flat timing.
+BUDGET_PIN_LATENCY_slow = 3.0
+BUDGET_PIN_LATENCY_fast = 1.1
+# The hits reach the partitions straight from the top's ports.
+BUDGET_PORT_GROUPS = hits
+.PRECIOUS: $(BUDGET_MODELS)/insertion_%.txt
 
 CONFIG = $(PROJECT_DIR)/flow/$(LEVEL)/config.mk
 include $(CONFIG)
@@ -94,14 +112,15 @@ PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONFIG) \
   $(call hooks,PRE_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL \
     PRE_IO_PLACEMENT_TCL POST_IO_PLACEMENT_TCL PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL \
     PRE_RESIZE_TCL POST_RESIZE_TCL PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL) $(wildcard $(SOURCED_HOOKS))
+LEVEL_BUDGET_INPUTS = $(if $(BUDGET_SCENES),$(BUDGET_LIB_slow) $(BUDGET_LIB_fast) $(BUDGET_SCENES))
 CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CONFIG) $(wildcard $(PROJECT_DIR)/constraints/$(LEVEL)/*) \
-  $(call hooks,PRE_CTS_TCL POST_CTS_TCL)
+  $(call hooks,PRE_CTS_TCL POST_CTS_TCL) $(LEVEL_BUDGET_INPUTS)
 ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(CONFIG) \
   $(call hooks,FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL PRE_DETAIL_ROUTE_TCL \
-    POST_DETAIL_ROUTE_TCL PRE_FILLCELL_TCL POST_FILLCELL_TCL)
+    POST_DETAIL_ROUTE_TCL PRE_FILLCELL_TCL POST_FILLCELL_TCL) $(LEVEL_BUDGET_INPUTS)
 EXTRACT_INPUTS = $(PROJECT_DIR)/flow/common/signoff_timing.tcl $(PROJECT_DIR)/scripts/extract_parasitics.tcl
 ECO_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(CONFIG) $(wildcard $(PROJECT_DIR)/constraints/$(LEVEL)/*) \
-  $(call hooks,ECO_TCL PRE_DETAIL_PLACE_TCL) $(EXTRACT_INPUTS)
+  $(call hooks,ECO_TCL PRE_DETAIL_PLACE_TCL) $(EXTRACT_INPUTS) $(LEVEL_BUDGET_INPUTS)
 FINAL_INPUTS = $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc \
   $(CONFIG) $(PROJECT_DIR)/flow/common/final_report.tcl $(EXTRACT_INPUTS)
 
@@ -270,6 +289,21 @@ $(PARTITION_LEF) $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB) $(PARTITION_TYP_LIB
 	env $(LEVEL_VARIABLES:%=-u %) $(MAKE) LEVEL=$(PARTITION) abstract
 endif
 
+# Budgeted models of the partition
+$(BUDGET_MODELS)/insertion_%.txt: $(PARTITION_ROUTED) $(PARTITION_VIEWS)/$(PARTITION)_%.spef \
+  $(PROJECT_DIR)/scripts/partition_insertion.tcl
+	mkdir -p $(@D)
+	LEF_FILES="$(KIT_TECH_LEF) $(KIT_CELL_LEF)" LIB_FILES=$(KIT_$(call upper,$*)_LIB) ODB_FILE=$< \
+	  SPEF_FILE=$(PARTITION_VIEWS)/$(PARTITION)_$*.spef CORNER=$* OUT_FILE=$@ \
+	  $(PNR) $(PROJECT_DIR)/scripts/partition_insertion.tcl | grep 'Partition insertion'
+
+$(BUDGET_MODELS)/$(PARTITION)_budget_%.lib: $(PARTITION_VIEWS)/$(PARTITION)_%.lib $(BUDGET_MODELS)/insertion_%.txt \
+  $(PROJECT_DIR)/constraints/$(PARTITION)/budgets.csv $(PROJECT_DIR)/scripts/budget_model.py
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/budget_model.py $< --budgets $(PROJECT_DIR)/constraints/$(PARTITION)/budgets.csv \
+	  --mode func --period $(BUDGET_PERIOD) --insertion $$(cat $(BUDGET_MODELS)/insertion_$*.txt) \
+	  --pin-latency $(BUDGET_PIN_LATENCY_$*) --port-groups $(BUDGET_PORT_GROUPS) \
+	  --name $(PARTITION)_budget_$* -o $@
+
 # Layout picture
 PICTURE_STAGE ?= 3_place
 .PHONY: picture
@@ -421,3 +455,32 @@ release-1x-tree:
 signoff-1.2 signoff-1.1 signoff-1.0: signoff-%: release-1x-tree
 	cd $(RELEASE_1X_TREE) && env -i PATH="$$PATH" HOME="$$HOME" $${TMPDIR:+TMPDIR="$$TMPDIR"} \
 	  $(MAKE) $(RELEASE_1X_TARGET_$*) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" NUM_CORES=$(NUM_CORES)
+
+# Release 2.0
+# Release 2.0 is built again from its own commit, exported into build/release_2_0/tree like the
+# 1.x tree, so that release 2.1 can be held against it. A clone without the commit stops here:
+# clone in full. No lock stands beside that tree, so its sign-off reads lock as not applicable.
+RELEASE_2_0_COMMIT = d7690854d67de2e7ffccb32a03be5a1ec747091f
+RELEASE_2_0_TREE = $(PROJECT_DIR)/build/release_2_0/tree
+.PHONY: release-2-0-tree release-2-0-layouts signoff-2.0
+release-2-0-tree:
+	@commit=$$(git -C $(PROJECT_DIR) rev-parse --verify -q "$(RELEASE_2_0_COMMIT)^{commit}") \
+	  || { echo "RELEASE 2.0 FAIL: this clone lacks commit $(RELEASE_2_0_COMMIT), release 2.0; it needs a full clone"; exit 1; }; \
+	if [ "$$(cat $(RELEASE_2_0_TREE)/.commit 2>/dev/null)" != "$$commit" ]; then \
+	  rm -rf $(RELEASE_2_0_TREE) && mkdir -p $(RELEASE_2_0_TREE) \
+	  && git -C $(PROJECT_DIR) archive $$commit | tar -x -C $(RELEASE_2_0_TREE) \
+	  && echo $$commit > $(RELEASE_2_0_TREE)/.commit && echo "Exported $$commit into $(RELEASE_2_0_TREE)"; \
+	else echo "Release 2.0: $$commit in $(RELEASE_2_0_TREE)"; fi
+
+# Run the tree's make with a clean environment
+signoff-2.0: release-2-0-tree
+	cd $(RELEASE_2_0_TREE) && env -i PATH="$$PATH" HOME="$$HOME" $${TMPDIR:+TMPDIR="$$TMPDIR"} \
+	  $(MAKE) signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" NUM_CORES=$(NUM_CORES)
+
+release-2-0-layouts: release-2-0-tree
+	cd $(RELEASE_2_0_TREE) && env -i PATH="$$PATH" HOME="$$HOME" $${TMPDIR:+TMPDIR="$$TMPDIR"} \
+	  $(MAKE) layouts NUM_CORES=$(NUM_CORES)
+
+# Equivalence with release 2.0
+# It is included after the 2.0 tree's paths, which its prerequisites name.
+include $(PROJECT_DIR)/tools/release_2_1_equivalence.mk

@@ -75,6 +75,10 @@ export SPARE_REGIONS = zone 8 {u_zone_path.u_zone_* u_zone_path.g_line*} pt 4 u_
 export SPARE_WINDOW = 40
 
 # Clock tree
+# The tree is built from the kit's clock buffers and inverters, as the partition's is. Their
+# rise and fall are balanced and their sizes start at 2, so the tree's edges keep their duty
+# cycle for the half-cycle SRAM reads and no leaf is driven by a size 1 cell.
+export CTS_BUF_LIST = $(foreach size,2 4 8 16,sky130_fd_sc_hd__clkbuf_$(size) sky130_fd_sc_hd__clkinv_$(size))
 # The trunk is laid by hand before the tree is built. The repair hook times the port budgets
 # from the built tree and reads the constraints under a name of its own, since the flow unsets
 # SDC_FILE by then.
@@ -82,9 +86,17 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_repair.tcl
+# The repairs after the tree and the route, and the routed ECO, also time each partition by a
+# model built from its port budgets, in scenes of their own beside each corner's.
+export BUDGET_SCENES = $(LEVEL_DIR)/budget_scenes.tcl
 # Hold is repaired 0.05 ns beyond its limit at the fast corner, and the routed ECO repairs what
 # is left on sign-off's own extraction.
 export HOLD_SLACK_MARGIN = 0.05
+# Setup is repaired towards 0.8 ns at the slow corner. In the budget scenes the hit pins, which one
+# port buffer drives, stay near 0 ns, and a repair that aims at 0 then leaves the other paths with
+# little more: 0.14 ns behind the tree and 0.70 ns after the routed ECO, against 0.21 and 1.23 ns
+# with this margin.
+export SETUP_SLACK_MARGIN = 0.8
 # The tree's own skew is bounded to 0.4 ns, which leaves 0.3 ns of the specification's 0.7 ns
 # for routing and for the spread of the partitions' trees.
 export CLOCK_MAX_SKEW = 0.4
@@ -95,7 +107,7 @@ export CLOCK_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s25_2
 # Routing
 # The hook routes every net again after the repairs, repairs antennas with a margin in place
 # of the flow's own repair, and stops on any overflow left.
-export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_start.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export HARDENED_BLOCKS = seg_finder
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/global_route_end.tcl

@@ -84,6 +84,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Time the partitions by their budgets as well as by their real arcs
+source [file join [file dirname [info script]] budget_scenes.tcl]
+estimate_parasitics -placement
+foreach scene [lmap scene [sta::scenes] { $scene name }] {
+  puts [format "Scene %s before repair: setup %.3f ns, hold %.3f ns" $scene [worst_slack -max -scene $scene] \
+    [worst_slack -min -scene $scene]]
+}
+
 # Repair setup and hold
 # Hold into a partition is padded on the top's side of its pins, each instance by its own
 # clock arrival, since the partitions share one netlist.
@@ -97,3 +105,9 @@ estimate_parasitics -placement
 report_tns
 report_worst_slack -max
 report_worst_slack -min
+foreach scene [lmap scene [sta::scenes] { $scene name }] {
+  puts [format "Scene %s after repair: setup %.3f ns, hold %.3f ns" $scene [worst_slack -max -scene $scene] \
+    [worst_slack -min -scene $scene]]
+}
+report_checks -path_delay max -scenes budget_slow -group_path_count 5 -format end
+report_checks -path_delay min -scenes {budget_slow budget_fast} -group_path_count 5 -format end

@@ -11,6 +11,9 @@ set ::scan_shift_paths 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
+# Time the partitions by their budgets as well as by their real arcs
+source [file join [file dirname [info script]] budget_scenes.tcl]
+
 # Extract each corner as sign-off extracts it
 # Sign-off reads a DEF of the layout with OpenROAD's extractor and the kit's via resistance, so
 # the repairs here see the wires that it sees. The files stay beside the stage's results.
@@ -19,12 +22,27 @@ proc extract_corners {stage} {
   signoff_timing::start $::env(RESULTS_DIR)/${stage}_extract $::env(PROJECT_DIR)/constraints/$::env(DESIGN_NAME)
   signoff_timing::extract
   signoff_timing::read_parasitics
+
+  # Give each budget scene its corner's wires, which a corner's read does not reach
+  dict for {corner values} $signoff_timing::corners {
+    set flow_corner [dict get $values corner]
+    if {$flow_corner in $::env(CORNERS)} {
+      read_spef -corner budget_$flow_corner [dict get $signoff_timing::parasitics $corner]
+    }
+  }
 }
 
 # Count the violations on the extracted wires
+# The budget scenes count with the corners' own, and hold counts at the slow corner too, where
+# the budgets' minimums also hold.
 proc count_violations {label} {
-  set setup [worst_slack -max -corner slow]
-  set hold [worst_slack -min -corner fast]
+  foreach scene {slow fast budget_slow budget_fast} {
+    puts [format "ECO %s: scene %s, setup %.3f ns, hold %.3f ns" $label $scene [worst_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene]]
+  }
+  set setup [expr {min([worst_slack -max -scene slow], [worst_slack -max -scene budget_slow])}]
+  set hold [expr {min([worst_slack -min -scene fast], [worst_slack -min -scene budget_fast],
+    [worst_slack -min -scene budget_slow])}]
   set slew [sta::max_slew_violation_count]
   set load [sta::max_capacitance_violation_count]
   set fanout [sta::max_fanout_violation_count]
@@ -51,6 +69,8 @@ proc report_corners {} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
   report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew capacitance fanout} -digits 3
   report_checks -path_delay min -corner fast -group_path_count 3 -fields {slew capacitance fanout} -digits 3
+  report_checks -path_delay max -scenes budget_slow -group_path_count 5 -format end -digits 3
+  report_checks -path_delay min -scenes {budget_slow budget_fast} -group_path_count 5 -format end -digits 3
 }
 
 extract_corners 5_4_eco_before
