@@ -183,14 +183,16 @@ clock-check-test: $(FAULTS)/clock_delay.v check-parasitics $(if $(IS_TOP),$(SRAM
 	  $(call caught,$(FAULTS)/clock_insertion.log,CLOCK INSERTION,$$status,a flop clocked late)
 
 # Flat timing in both modes
-# Both modes run, and the check fails if either does.
+# Both modes run, and the check fails if either does. Each also writes its five worst setup paths
+# at slow and hold paths at fast, with their reports beside them, for the release tables.
 CHECK_MODES = func shift
 BUDGETS_FILE = $(PROJECT_DIR)/constraints/$(PARTITION)/budgets.csv
 flat-timing: check-netlists check-parasitics $(if $(IS_TOP),$(SRAM_LIBS))
 	@failed=0; for mode in $(CHECK_MODES); do \
 	  $(call timing_env,$(CHECK_CORNERS),$(CHECK_NETLISTS)) MODE=$$mode \
 	    SDC_FILE=$(PROJECT_DIR)/constraints/$(LEVEL)/$$mode.sdc BUDGETS_FILE=$(BUDGETS_FILE) \
-	    REPORT_FILE=$(CHECKS)/flat_timing_$$mode.csv $(PNR) $(PROJECT_DIR)/scripts/flat_timing.tcl \
+	    REPORT_FILE=$(CHECKS)/flat_timing_$$mode.csv PATHS_FILE=$(CHECKS)/flat_paths_$$mode.csv \
+	    $(PNR) $(PROJECT_DIR)/scripts/flat_timing.tcl \
 	    2>&1 | tee $(CHECKS)/flat_timing_$$mode.log | grep -E '^(Design|Parasitics|Found|Mode|Flat|FLAT|Error|\[ERROR)'; \
 	  grep -q '^FLAT TIMING PASS' $(CHECKS)/flat_timing_$$mode.log || failed=1; \
 	done; \
@@ -200,8 +202,8 @@ flat-timing: check-netlists check-parasitics $(if $(IS_TOP),$(SRAM_LIBS))
 flat-timing-test: $(FAULTS)/clock_delay.v check-parasitics $(if $(IS_TOP),$(SRAM_LIBS))
 	@$(call timing_env,slow fast,$(CLOCK_FAULT_NETLISTS)) MODE=func \
 	  SDC_FILE=$(PROJECT_DIR)/constraints/$(LEVEL)/func.sdc BUDGETS_FILE=$(BUDGETS_FILE) \
-	  REPORT_FILE=$(FAULTS)/flat_timing_func.csv $(PNR) $(PROJECT_DIR)/scripts/flat_timing.tcl \
-	  > $(FAULTS)/flat_timing.log 2>&1; status=$$?; \
+	  REPORT_FILE=$(FAULTS)/flat_timing_func.csv PATHS_FILE=$(FAULTS)/flat_paths_func.csv \
+	  $(PNR) $(PROJECT_DIR)/scripts/flat_timing.tcl > $(FAULTS)/flat_timing.log 2>&1; status=$$?; \
 	  grep -E '^(Mode .*worst|FLAT)' $(FAULTS)/flat_timing.log; \
 	  $(call caught,$(FAULTS)/flat_timing.log,FLAT TIMING,$$status,a flop clocked late)
 
