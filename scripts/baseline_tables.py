@@ -52,13 +52,14 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def table(header, rows):
+def table(header, rows, left=1):
     text = [[str(cell) for cell in row] for row in [header] + rows]
     widths = [max(len(row[column]) for row in text) for column in range(len(header))]
     rule = " ".join("=" * width for width in widths)
     lines = [rule]
     for index, row in enumerate(text):
-        cells = [row[0].ljust(widths[0])] + [cell.rjust(width) for cell, width in zip(row[1:], widths[1:])]
+        cells = [cell.ljust(width) if column < left else cell.rjust(width)
+                 for column, (cell, width) in enumerate(zip(row, widths))]
         lines.append(" ".join(cells).rstrip())
         if index == 0:
             lines.append(rule)
