@@ -594,3 +594,89 @@ Status of rows Q1 to Q10 at release 2.0:
   and sign-off's bench runs on the 2.0 netlists.
 - Q10: R3 was not measured alone. Its groups' power is in the release record's tables by unit and
   kind, together with the other actions.
+
+Review of the release 2.1 plan
+------------------------------
+
+Release 2.1 keeps the function and the partition of 2.0 and makes the top honour every port
+budget of the partition in all four places. One reviewer read the plan's section on 2.1 with the
+requirements, the plan and the released project, in one round. Each finding was checked against
+the constraints and the records, and the plan carries its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - D1
+     - The plan compared scan ports and chains in shift mode with the
+       function-mode rows of the budget table (scan 2.2 / -0.05 ns, chains
+       7.35 / 0.05 ns). In shift mode the top gives every scan port 20 ns,
+       so every instance would fail by about 18 ns with nothing wrong.
+     - high
+     - Each port is compared with the budget of its mode as the partition's
+       constraints state it, and each row of the table names its mode.
+     - Port budget check by mode on the 2.1 layouts.
+   * - D2
+     - A budget put on a partition pin as ``set_max_delay`` or
+       ``set_min_delay`` in the top's function or shift constraints turns the
+       abstract's own check at that pin into a path-delay check counted from
+       the instance's clock pin, so the partition's tree counts twice, and
+       for the segments it would replace the top's capture checks.
+     - high
+     - Budgets are timed in the top's flow only, in scenes of their own with
+       a budgeted model of the partition. The top's sign-off keeps ``func``
+       and ``shift`` with the partition's real arcs, and the flat check is
+       the proof.
+     - Top sign-off in both modes with the real arcs; port budget check.
+   * - D3
+     - The flat check took each group's figure from its single worst-slack
+       path, so a control pin that arrives after its budget but is not the
+       group's worst-slack path is never read; ``scan_en`` has no timed path
+       and read as "-"; one planted budget proves only its own group.
+     - high
+     - The check reads every port of every instance, fails on a port with no
+       timed path unless the table gives the reason, and is seen failing on
+       the 2.0 layouts and on a planted shift-mode output budget.
+     - Port budget check on the 2.0 layouts (fails), on a planted shift
+       budget (fails), on 2.1 (passes).
+   * - D4
+     - The plan read minimums at ff only. The partition's sign-off times hold
+       with the same minimum at ss, tt and ff, and at ss the top's registers
+       are clocked 0.10 to 0.25 ns after the partitions', so a minimum can
+       break at ss or tt while ff passes.
+     - medium
+     - Each side is read at every corner at which the partition's sign-off
+       times it, and the table names the worst corner.
+     - Port budget check table with corners.
+   * - D5
+     - The plan gave several ns of slack on both sides as the reason that the
+       control budget may move. That holds for setup only; the control
+       inputs were the partition's worst hold endpoints before repair
+       (``seg_route_1``), so a lower minimum adds hold cells in all four
+       instances.
+     - medium
+     - The control maximum may move on its setup slack; the minimum moves
+       only as far as the partition's own hold report allows without new
+       hold cells.
+     - Budget table reasons; the partition's hold cells counted if it is
+       rebuilt.
+
+Status of rows D1 to D5 at release 2.1:
+
+- D1: every row of ``budgets.csv`` names its mode. The check compares shift-mode ports with the
+  shift rows, which moved from 20 to 25 ns each way, since the top's own ports take 20 ns in shift
+  mode and its wires broke the old figure by up to 2.257 ns (run ``budget_check_2_0``). The
+  partition was built again on the new table and its layout is byte-equal to 2.0's.
+- D2: no path exception stands on a partition pin in the top's constraints. The flow's budget
+  scenes are in ``flow/oshakati_tf/budget_scenes.tcl`` (runs ``top_budget_1`` to ``top_budget_4``).
+- D3: the check reads 458 ports of each instance at three corners in both modes. It fails on the
+  2.0 layouts on the control inputs of every instance (run ``budget_check_2_0``) and on a planted
+  shift budget of the chains (``make LEVEL=oshakati_tf budget-check-test``), and passes on 2.1.
+- D4: the check reads both sides at ss, tt and ff. The tightest minimum of 2.1 is at ss (hits,
+  +0.026 ns, run ``top_budget_4``).
+- D5: no control budget moved, so the partition's hold cells are those of 2.0.

@@ -23,9 +23,13 @@ release      commit                  run              change
 1.2          ``13fa1ce``             ``release_1_2``  TRACKS_OFF and REVISION (see Table
                                                       reload below), by a metal-only ECO of
                                                       the 1.1 top on its spare gates
-2.0          see the README          ``release_2_0``  new base layers of both levels with the
+2.0          ``d769085``             ``release_2_0``  new base layers of both levels with the
                                                       function of 1.2, fewer cells and less
                                                       power; new outlines and pin places
+2.1          see the README          ``release_2_1``  the top's layout again from its clock
+                                                      tree on, honouring the partition's port
+                                                      budgets in all four places; shift-mode
+                                                      budgets of 25 ns
 ============ ======================= ================ =========================================
 
 Release 1.1 keeps the 1.0 outline, pins, pin order, clock tree and the place of every 1.0
@@ -44,6 +48,16 @@ built by their own tree, commit ``7c993f2``: ``make signoff-1.2``, ``make signof
 ``make signoff-1.0`` export it into ``build/release_1x/tree`` and rebuild and sign off that
 release as released, with its views in that tree's ``build/``. These targets need a full
 clone of the repository, since a shallow clone lacks the commit.
+
+Release 2.1 keeps the partition of 2.0 byte for byte (layout, LEF, GDS and timing views) and the
+top's outline, pins, floorplan, synthesis and placement. Its top has a new clock tree, built from
+clock buffers and inverters, and new repair and hold cells, so the top's GDS, netlist, Liberty
+and SPEF replace those of 2.0, while its LEF keeps the same pins and obstructions. The
+partition's hand-off SDC of 2.1 gives 25 ns each way in shift mode where 2.0 gave 20 ns, and
+every function-mode budget is unchanged. Release 2.0 itself is built from its own commit by
+``make signoff-2.0``, which exports ``d769085`` into ``build/release_2_0/tree`` and runs that
+tree's ``make signoff`` (``make release-2-0-layouts`` builds its layouts alone); it also needs a
+full clone.
 
 Views
 -----
@@ -123,19 +137,20 @@ figure                              ss_100C_1v60  tt_025C_1v80 ff_n40C_1v95
 =================================== ============= ============ ============
 target, mean arrival, proposed      5.0 ns
 window, proposed                    4.6 to 5.4 ns
-insertion, late, all clock pins     5.089 to      2.762 to     1.820 to
-                                    5.490 ns      3.001 ns     1.985 ns
-arrival midway early and late       4.847 to      2.631 to     1.734 to
-                                    5.229 ns      2.858 ns     1.891 ns
-skew across the block               0.382 ns      0.227 ns     0.157 ns
+insertion, late, all clock pins     5.028 to      2.776 to     1.857 to
+                                    5.455 ns      2.988 ns     2.015 ns
+arrival midway early and late       4.789 to      2.644 to     1.769 to
+                                    5.195 ns      2.846 ns     1.919 ns
+skew across the block               0.406 ns      0.202 ns     0.150 ns
 =================================== ============= ============ ============
 
 The specification caps insertion at 6.0 ns and skew at 0.7 ns. Skew is read
 between arrivals midway between early and late, so that the 5% derate does not
 count as skew. The port budgets below count from the mean clock arrival at the
-registers, which sign-off reads as 5.10 ns at ss for the 2.0 top (run
-``release_2_0``). The insertion figures are those of release 2.0 from the flat check on its
-layouts.
+registers, which sign-off reads as 5.03 ns at ss for the 2.1 top (5.10 ns in 2.0). The figures
+are those of release 2.1 from the flat check on its layouts (run ``release_2_1``). The top's
+tree in 2.1 is built from clock buffers and inverters of sizes 2 to 16, so its edges keep their
+duty cycle for the SRAMs' half-cycle reads.
 
 ``ctl_clk`` is asynchronous to ``clk`` and feeds only the control port's
 ``ctl_clk`` side. ``clk`` and ``ctl_clk`` are both 50 ns in shift mode.
@@ -158,8 +173,12 @@ ports               direction    max      min      counted from
 =================== ============ ======== ======== =================================
 
 Inputs are driven by ``sky130_fd_sc_hd__buf_4`` and outputs load 20 fF in the
-constraints. The partition's own budgets, derived from flat timing, are in the
-physical plan.
+constraints. The partition's own budgets are in the physical plan, each counted from that
+instance's mean clock arrival. In 2.1 the top honours each of them at every port of all four
+instances, in both modes and at ss, tt and ff, with a margin of +0.026 ns or more (run
+``release_2_1``). The partition's shift-mode budgets are 25 ns each way from 2.1 on, so a shift
+path from one of the block's scan ports to a partition is timed by the block's own 20 ns at the
+port and the partition's 25 ns at its pin.
 
 Power
 -----
@@ -175,11 +194,14 @@ where the top's met5 straps cross its met4 pins (153 ``VDD`` and 144 ``VSS``
 points, alike in all four places).
 
 ========== ============================= =========================== ==========
-rail       partition (``seg_signoff_3``) top (``top_signoff_3``)      sum
+rail       partition                     top                         sum
 ========== ============================= =========================== ==========
-VDD        0.0094%                       0.74%                       0.75%
-VSS        0.0094%                       0.31%                       0.32%
+VDD        0.026%                         0.221%                      0.247%
+VSS        0.035%                         0.223%                      0.258%
 ========== ============================= =========================== ==========
+
+The figures are those of release 2.1 (run ``release_2_1``). The worst drop of the top is 4.01 mV,
+by the pT table ``u_pt_ram1``, and that of the partition is at a hit delay cell by its south edge.
 
 Each SRAM is taken at 6 mW, one read a cycle.
 
@@ -279,6 +301,11 @@ Release 2.0 is a new set of base layers with exactly the function of 1.2, so it 
 intended: no register, reset value, port or cycle of latency differs between them, so your
 software needs no change. A lockstep simulation of the two at every port, register reads
 included, shows no difference (``make release-lockstep``).
+
+Release 2.1 reads ``REVISION`` 1 as well, and cannot be told from 2.0 by register either: its RTL
+is that of 2.0, and only the top's clock tree and repair cells differ. The equivalence checker
+proves the routed top of 2.1 equal to that of 2.0 with every register paired (``make
+release-2-1-equivalence``), so no register, reset value, port or cycle of latency differs.
 
 SRAM figures
 ------------

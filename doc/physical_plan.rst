@@ -264,44 +264,93 @@ Port budgets
 ------------
 
 The partition's ports are budgeted against its own mean clock arrival, in
-``constraints/seg_finder/budgets.csv``, which is the one source of the budgets.
-The first budgets came from the top's first placement. They were then derived
-once from flat timing of both routed levels (run ``flat_timing_1``):
+``constraints/seg_finder/budgets.csv``, which is the one source of the budgets. Each row names
+its mode, a group of ports, the latest and earliest time at the partition's edge, whether a path
+reaches those ports in that mode, and the reason for its figures. The partition's constraints of
+each mode, its sign-off rows and its hand-off SDC are written from the rows of that mode.
 
-- an input's ``-max`` is the latest arrival at the partition's edge over the
-  four instances at the slow corner, counted from that instance's mean clock
-  arrival, plus 0.3 ns
-- an output's ``-max`` is the time that the top uses after the edge, the period
-  less the uncertainty less the required time at the edge, plus 0.3 ns
-- an input's ``-min`` is the earliest arrival at the edge at the fast corner less
-  the hold uncertainty of 0.05 ns, and an output's is the top's hold requirement
-  at the edge less 0.05 ns
+====== ========== ====== ======= ======= ================================================
+mode   group      dir    max     min     derived from
+====== ========== ====== ======= ======= ================================================
+func   hits       input  5.7     -0.15   flat timing of run ``recovery_flat_1``
+func   segments   output 7.35    0.1     flat timing of run ``recovery_flat_1``
+func   control    input  2.2     0.15    flat timing of run ``recovery_flat_1``
+func   scan       input  2.2     -0.05   no path (the top cuts its scan ports)
+func   scan_en    input  2.2     -0.05   no path (held at 0)
+func   chains     output 7.35    0.05    no path (the top cuts its scan ports)
+shift  every port both   25.0    0.0     half the shift period; hits and scan inputs
+                                         keep their function-mode minimums
+====== ========== ====== ======= ======= ================================================
 
-Each budget is rounded outward to 0.05 ns. The 0.3 ns covers the change of the
-top's layout when it is rebuilt on the new partition views, since the top
-repairs its paths to the partition's timing arcs and not to the budgets.
+Each figure counts from the mean clock arrival at the instance's registers, the midpoint of the
+early and late arrival of each register clocked on the rising edge of ``clk``, clock gates and
+macros left out. For an input the budget bounds the arrival at the partition's edge: the latest
+arrival at ss, tt and ff less that mean is at most the maximum, and the earliest is at least the
+minimum. For an output it bounds what the top takes after the edge: the period less the setup
+uncertainty less the latest arrival that the top's captures allow at the pin, counted from the
+same mean, is at most the maximum, and the mean plus the hold uncertainty less the earliest
+arrival they allow is at least the minimum. These are the numbers that the partition's own
+``set_input_delay`` and ``set_output_delay`` state, so an instance that meets them at every
+corner sees what its own sign-off assumed.
 
-========== ========= ===================== ========== ===============
-group      direction seen in flat_timing_1   instance   budget max / min
-========== ========= ===================== ========== ===============
-hits       input     5.750 / -0.012 ns     u_seg3,    6.05 / -0.1 ns
-                                           u_seg2
-segments   output    6.604 / 0.168 ns      u_seg4,    6.95 / 0.1 ns
-                                           u_seg3
-control    input     2.037 / 0.034 ns      u_seg4,    2.35 / -0.05 ns
-                                           u_seg1
-scan       input     no function path /    u_seg1     2.35 / -0.05 ns
-                     0.047 ns in shift
-chains     output    no function path /    u_seg4     6.95 / 0.05 ns
-                     0.133 ns in shift
-========== ========= ===================== ========== ===============
+The function-mode figures were derived once from flat timing of the 2.0 layouts (run
+``recovery_flat_1``): the latest time seen over the four instances plus 0.3 ns, and the earliest
+less 0.05 ns, rounded outward to 0.05 ns. The shift-mode rows were first 20 ns each way, which is
+the top's own port budget in shift mode, so a partition pin fed from a top port through the top's
+wires could not meet them (21.995 ns at ``u_seg3/scan_in[9]`` in run ``budget_check_2_0``). They
+moved to half the period each way in release 2.1. That move changed no layout: the partition's
+flow repairs on the function-mode constraints, and its 2.1 layout is byte-equal to 2.0's.
 
-The outer instance ``u_seg4`` limits the segment and control budgets: its
-segments reach the zone logic over the longest wire, and its control inputs
-come from the centre over the same distance. The scan ports pass straight
-through the top and take the control budget, and the chains take the
-segments'. The partition's sign-off rows and its hand-off SDC are written from
-the same table.
+The top honours the budgets by construction. Its flow times each partition instance twice, by
+the partition's timing view and by a budgeted model of it, each in its own scene at each corner
+(``flow/oshakati_tf/budget_scenes.tcl``), and the repairs behind the tree, after global routing
+and in the routed ECO work to both. The model (``scripts/budget_model.py``) is the partition's
+view with every check and arc of a port set from the function-mode budget of its group:
+
+- an input's setup check is the period less the setup uncertainty less the budget less the
+  insertion, so that the check falls at the instance's clock pin plus the insertion plus the
+  budget, and its hold check is the insertion plus the minimum less the hold uncertainty
+- an output's late arc is the period less the setup uncertainty less the budget plus the
+  insertion, and its early arc the insertion plus the hold uncertainty less the minimum, each
+  divided by the top's derate, which scales them as cell delays
+- the insertion is the mean clock arrival at the routed partition's registers from its clock
+  pin at that corner (``scripts/partition_insertion.tcl``, 1.905 ns at ss and 0.729 ns at ff)
+- the top's derates count the clock pin 5% early for setup and 5% late for hold, where the
+  budgets count from the mean, so the model gives back that share of the pin's planned latency
+  (3.0 ns at ss, 1.1 ns at ff, from the 2.0 layouts)
+- between the top's registers and a partition the timer credits the derates' difference on the
+  shared clock path, which the budgets do not, so every group but the hits, which come from the
+  top's ports, is held to that difference on the pin's latency more (0.30 ns at ss, 0.11 ns at
+  ff)
+
+No path exception is put on a partition pin in the top's ``func`` or ``shift`` constraints, which
+sign-off and chip integration read: the pin is already a check of the partition's view, and an
+exception there would replace that check and count the partition's tree twice. The budgets'
+margins of 0.3 ns for setup and 0.05 ns for hold now cover only extraction and corner, since the
+top no longer moves its paths to the partition without timing them against the budgets. The
+model is a guide for the repairs, and the port budget check is the proof. It reads every port of
+every instance flat on sign-off's extraction at ss, tt and ff in both modes (``make
+LEVEL=oshakati_tf budget-check``), and fails on any port over its budget, and on a timed port
+with no path or an untimed one that a path reaches. Segment bits that the top does not read are
+reported as open.
+
+The seen figures below are the worst over the four instances and three corners, 2.0 from run
+``budget_check_2_0`` and 2.1 from run ``top_budget_4``.
+
+======== ====== ==== ======= ===================== ===================== ============
+group    dir    side budget  2.0                   2.1                   2.1 corner
+======== ====== ==== ======= ===================== ===================== ============
+hits     input  max  5.7     5.603 (``u_seg3``)    5.575 (``u_seg2``)    ss
+hits     input  min  -0.15   -0.073 (``u_seg1``)   -0.124 (``u_seg4``)   ss
+segments output max  7.35    6.590 (``u_seg1``)    5.704 (``u_seg2``)    ss
+segments output min  0.1     0.111 (``u_seg3``)    0.576 (``u_seg3``)    ff
+control  input  max  2.2     4.421 (``u_seg3``)    2.098 (``u_seg4``)    ss
+control  input  min  0.15    0.109 (``u_seg2``)    0.247 (``u_seg4``)    ff
+======== ====== ==== ======= ===================== ===================== ============
+
+In 2.0 the control inputs broke their budget on both sides, because the top's repair worked to
+the partition's arcs alone, which leave about 6 ns of setup slack on them. The release record
+(``runs/release_2_1.rst``) gives every group, side, mode and corner.
 
 Power
 -----
@@ -315,13 +364,15 @@ of the two levels add. Each SRAM is taken at 6 mW (one read a cycle).
 
 The partition's share is measured with the partition fed only where the top's
 met5 straps cross its met4 pins, as it is assembled. The drops of both levels
-add as follows (runs ``seg_signoff_3`` and ``top_signoff_3``).
+of release 2.1 add as follows (run ``release_2_1``). In 1.0 to 1.2 they were 0.0094% and 0.74%
+(runs ``seg_signoff_3`` and ``top_signoff_3``). The partition's hit delay cells of 2.0 raised its
+share, and the top's smaller die and lower power lowered its own.
 
 ====== =========== ======== ======== ===========
 rail   partition   top      sum      limit
 ====== =========== ======== ======== ===========
-VDD    0.0094%     0.74%    0.75%    3%
-VSS    0.0094%     0.31%    0.32%    3%
+VDD    0.026%      0.221%   0.247%   3%
+VSS    0.035%      0.223%   0.258%   3%
 ====== =========== ======== ======== ===========
 
 Spare gates
@@ -563,5 +614,34 @@ The figures are those of run ``release_2_0``; the steps are in the recovery runs
 
 The partition is 489.90 x 976.48 um and the top 2,040.56 x 2,521.44 um. Standard-cell power of
 both levels is 31.22 mW against 50.01 mW in 1.2; the partition places 20,707 cells and the top
-34,093, spares apart. The tables of cells and budgets earlier in this plan give the figures of
-1.0 to 1.2 where they are not restated here.
+34,093, spares apart. The cells by unit and the floorplan's sizing earlier in this plan give the
+figures of 1.0 to 1.2 where they are not restated here.
+
+Release 2.1
+-----------
+
+Release 2.1 keeps the RTL and the partition of 2.0, the top's outline, pins, floorplan,
+synthesis and placement, and builds the top again from its clock tree on. The figures are those
+of run ``release_2_1``, and the steps are in runs ``top_budget_1`` to ``top_budget_4``.
+
+* The top honours every port budget of the partition by construction (Port budgets above). Its
+  least margin is +0.026 ns, on the hits' minimum at ss.
+* The top's clock tree is built from ``clkbuf`` and ``clkinv`` of sizes 2 to 16, as the
+  partition's is, and three ``clkdlybuf4s25_2`` delay stages bring the mean arrival at the top's
+  registers to 5.03 ns at ss. Its 443 cells replace 607 in 2.0, of which 602 were general
+  buffers and inverters, 48 of them of size 1. Insertion is 5.028 to 5.455 ns at ss and skew
+  0.406, 0.202 and 0.150 ns at ss, tt and ff. The top's worst setup path of 2.0, the
+  ``u_coord_ram1`` read launched on the falling edge into ``u_ctl_regs.access_rdata[31]``
+  (+1.599 ns), is no longer among its five worst.
+* The budgets ask for 244 hold and delay cells at the top where 2.0 had 19. Of the 205 hold
+  buffers, 118 pad the segments from the partitions to the coordinate tables' capture registers,
+  which the segments' minimum with its allowance for the shared clock path now governs, 41 pad
+  paths into the zone logic and 21 pad the partitions' scan and reset inputs. The top places
+  34,321 cells, spares apart, 228 more than in 2.0. Its
+  standard cells draw 8.155 mW against 8.309 mW, since the clock cells' tree draws less.
+* Setup at ss is +1.230 ns at the top and +1.228 ns flat, against +1.599 and +1.598 ns in 2.0.
+  The worst path now runs from ``u_zone_select.best_key`` through the zone_merge adder chain.
+* The partition and its views are byte-equal to 2.0's, its figures unchanged.
+
+The partition is 489.90 x 976.48 um with its ``clk`` pin at the middle of its north edge, and the
+top 2,040.56 x 2,521.44 um with ``clk`` on met2 at x = 1,020.51 um on the south edge, as in 2.0.

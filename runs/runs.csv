@@ -80,3 +80,10 @@ release_2_0_head,both,signoff,+1.599,0.00,+0.052,-,0,-,6fadbc0
 release_1_2_head,oshakati_tf,signoff,+1.427,0.00,+0.052,-,0,-,6fadbc0
 release_1_1_head,oshakati_tf,signoff,+1.427,0.00,+0.052,-,0,-,6fadbc0
 release_1_head,oshakati_tf,signoff,+1.447,0.00,+0.052,-,0,-,6fadbc0
+budget_check_2_0,both,port budget check,-,-,-,-,-,-,2db2735
+top_budget_1,oshakati_tf,4_cts,+0.047,-,-,-,-,-,395d661
+top_budget_2,oshakati_tf,5_4_eco,+0.851,-,+0.089,0,0,-,395d661
+top_budget_3,oshakati_tf,5_4_eco,+0.695,0.00,+0.088,0,0,-,395d661
+top_budget_4,oshakati_tf,6_final,+1.228,0.00,+0.089,0,0,297405,b716ed7
+release_2_1_record,both,signoff,+1.230,0.00,+0.089,-,0,297405,b716ed7
+equivalence_2_1,oshakati_tf,equivalence,-,-,-,-,-,-,b716ed7

@@ -1,19 +1,19 @@
 name,figure,value
 oshakati_tf,bench_cycles_per_image,2
 oshakati_tf,bench_latency_cycles,22
-oshakati_tf,cell_area_um2,295636
+oshakati_tf,cell_area_um2,297405
 oshakati_tf,core_area_um2,5.05015e+06
 oshakati_tf,die_area_um2,5.14515e+06
-oshakati_tf,excepted_endpoints,2450
+oshakati_tf,excepted_endpoints,2448
 oshakati_tf,exceptions,22
-oshakati_tf,hold_slack_ns,0.052326
+oshakati_tf,hold_slack_ns,0.088775
 oshakati_tf,max_delays_ns,62.475
 oshakati_tf,period_ns,12.475
-oshakati_tf,power_mw,94.6163
-oshakati_tf,setup_slack_ns,1.59869
+oshakati_tf,power_mw,94.4624
+oshakati_tf,setup_slack_ns,1.23026
 oshakati_tf,synth_cells,27861
-oshakati_tf,timed_endpoints,18529
-oshakati_tf,wire_length_um,2.08598e+06
+oshakati_tf,timed_endpoints,18528
+oshakati_tf,wire_length_um,2.06562e+06
 oshakati_tf_1_1,bench_cycles_per_image,2
 oshakati_tf_1_1,bench_latency_cycles,22
 oshakati_tf_1_1,cell_area_um2,341329
