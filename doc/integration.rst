@@ -52,7 +52,8 @@ clone of the repository, since a shallow clone lacks the commit.
 Release 2.1 keeps the partition of 2.0 byte for byte (layout, LEF, GDS and timing views) and the
 top's outline, pins, floorplan, synthesis and placement. Its top has a new clock tree, built from
 clock buffers and inverters, and new repair and hold cells, so the top's GDS, netlist, Liberty
-and SPEF replace those of 2.0, while its LEF keeps the same pins and obstructions. The
+and SPEF replace those of 2.0. Its LEF keeps the same pins and obstructions, and only the antenna
+figures of its pins change. The
 partition's hand-off SDC of 2.1 gives 25 ns each way in shift mode where 2.0 gave 20 ns, and
 every function-mode budget is unchanged. Release 2.0 itself is built from its own commit by
 ``make signoff-2.0``, which exports ``d769085`` into ``build/release_2_0/tree`` and runs that
@@ -98,7 +99,8 @@ partition's views are the ones that the top was built and signed off with.
 Outline and pins
 ----------------
 
-The block is 2,040.56 x 2,521.44 um in release 2.0 (2,092.08 x 2,551.36 um in 1.0 to 1.2).
+The block is 2,040.56 x 2,521.44 um in releases 2.0 and 2.1 (2,092.08 x 2,551.36 um in 1.0 to
+1.2).
 Each partition is 489.90 x 976.48 um (502.78 x 1,003.68 um), with its ``clk`` pin at the
 middle of its north edge, x = 244.95 um. Pins sit on the die edge.
 

@@ -87,3 +87,4 @@ top_budget_3,oshakati_tf,5_4_eco,+0.695,0.00,+0.088,0,0,-,395d661
 top_budget_4,oshakati_tf,6_final,+1.228,0.00,+0.089,0,0,297405,b716ed7
 release_2_1_record,both,signoff,+1.230,0.00,+0.089,-,0,297405,b716ed7
 equivalence_2_1,oshakati_tf,equivalence,-,-,-,-,-,-,b716ed7
+release_2_1,both,signoff,+1.230,0.00,+0.089,-,0,297405,f9b5e59

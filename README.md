@@ -18,15 +18,19 @@ cycles, and a new image enters every two cycles.
 | 1.1 | `cb3dc68` | `release_1_1` | pT field D5 at shift 5 for two-station tracks, as a scripted ECO of the routed 1.0 top; 460 spare gates; the five points of the release review |
 | 1.2 | `13fa1ce` | `release_1_2` | TRACKS_OFF (CONTROL bit 8) and REVISION (INFO 11:8, value 1), as a metal-only ECO on 13 spare gates of the 1.1 top; the four points of the 1.1 release review |
 | 2.0 | `d769085` | `release_2_0` | new base layers of both levels with the function of 1.2: clock gating, smaller comparator and rank logic, one buffer and one delay cell per hit bit, spares in the partition, sign-off's extraction in every stage, partition budgets derived again |
-| 2.1 | see below | `release_2_1` | the top's layout again from its clock tree on, honouring every port budget of the partition in all four places; a clock tree of clock cells; shift-mode budgets of 25 ns; a port budget check of every partition pin |
+| 2.1 | `f9b5e59` | `release_2_1` | the top's layout again from its clock tree on, honouring every port budget of the partition in all four places; a clock tree of clock cells; shift-mode budgets of 25 ns; a port budget check of every partition pin |
 
-**Release 2.1 is recorded; its release run on a clean clone follows.** Whole sign-off runs with
-`--record` on the layouts of commit `b716ed7` (run `release_2_1_record`) gave SIGNOFF PASS for
-`seg_finder` (29 passed). The top's whole run passed 28 checks and failed `lvs` and `levels` only
-because the partition had no sign-off run of its own yet; once it had, `power`, `lvs` and
-`levels` passed too, and the record took the top's power with the partitions in. The own checks
-passed on those layouts (run `top_budget_4`). CI (`.ci/run` on a clean clone with an empty HOME,
-4 threads) passed at `55f4b44` in 1,577 s.
+**Release 2.1 is signed off.** One `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
+commit `f9b5e59`, with an empty `build/` and the specification's locked limits beside it (run
+`release_2_1`, 91 minutes), built both levels from committed files and gave SIGNOFF PASS for
+`seg_finder` (30 passed) and `oshakati_tf` (31 passed) with the release bars, the lock check and
+the record check. It passed the project's own checks on the routed layouts (scan shift through
+all 72 chains, four-state reset, insertion and skew, flat timing across both levels, and the port
+budgets of every partition pin) and built the views: MAKE SIGNOFF PASS. Its routed DEFs equal
+those of the recorded run `release_2_1_record` (layouts of commit `b716ed7`), whose figures
+`runs/signoff.csv` holds, and the partition's DEF equals release 2.0's. `runs/release_2_1.rst` is
+the release record with 2.0 beside it. CI (`.ci/run` on a clean clone with an empty HOME, 4
+threads) passed at `55f4b44` in 1,577 s.
 
 Release 2.0 stays as released. Its own records showed that the partition's hand-off SDC stated
 budgets that the top did not honour in every place: the port budget check, which reads every
@@ -41,8 +45,10 @@ Release 2.0 is built again from its own commit by `make signoff-2.0`, which expo
 into `build/release_2_0/tree` and runs its `make signoff` there (`make release-2-0-layouts` for
 its layouts alone). Releases 1.0 to 1.2 are rebuilt from their build tree, commit `7c993f2`,
 which `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` export into
-`build/release_1x/tree`. **These targets need a full clone.** The 1.x targets last passed in the clone of
-`release_2_0_head` (runs `release_1_2_head`, `release_1_1_head` and `release_1_head`). `make
+`build/release_1x/tree`. **These targets need a full clone.** `make signoff-1.2` was not run from the clone of
+`release_2_1`; the 1.x targets last passed in the clone of `release_2_0_head` (runs
+`release_1_2_head`, `release_1_1_head` and `release_1_head`), and the export they run has not
+changed since. `make
 release-2-0-layouts` rebuilt the 2.0 layouts of both levels byte for byte (run
 `equivalence_2_1`); `make signoff-2.0` itself was not run.
 
