@@ -211,11 +211,13 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``ctl_rst_n`` the control port's
-``ctl_clk`` side. Both are asynchronous and active low, and only their release
-is synchronized. Hold ``rst_n`` low for at least 8 ``clk`` cycles and 3
-``ctl_clk`` cycles, and ``ctl_rst_n`` for at least 4 ``ctl_clk`` cycles and 16
-``clk`` cycles. The control port takes no request while either side is in
-reset. The tracks read 0 from the third ``clk`` edge after ``rst_n`` falls,
+``ctl_clk`` side. Both are asynchronous and active low. ``rst_n`` is
+synchronized to ``clk`` on assertion and on release, so the ``clk`` domain is
+reset only while ``clk`` runs. ``ctl_rst_n`` clears its side at once, and only
+its release is synchronized. Hold ``rst_n`` low for at least 8 ``clk`` cycles
+and 3 ``ctl_clk`` cycles, and ``ctl_rst_n`` for at least 4 ``ctl_clk`` cycles
+and 16 ``clk`` cycles. The control port takes no request while either side is
+in reset. The tracks read 0 from the third ``clk`` edge after ``rst_n`` falls,
 and the first station marker is taken at the fourth edge after it rises. The
 interface description gives what an access does around each reset.
 

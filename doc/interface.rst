@@ -86,9 +86,13 @@ sampled on the rising edge of ``ctl_clk``.
    low.
 4. Raise ``ctl_req`` for the next access only after ``ctl_ack`` is low.
 
-An access takes about ten ``ctl_clk`` cycles at the nominal clocks, because
-it crosses to the ``clk`` domain and back. Every access is acknowledged,
-including one to an address that holds nothing.
+Because an access crosses to the ``clk`` domain and back, ``ctl_ack`` rises
+three to five ``ctl_clk`` cycles after the first edge that samples ``ctl_req``
+high, at the nominal clocks and outside the resets. The count depends on the
+phase of the clocks and the kind of access, and a request raised as soon as
+``ctl_ack`` is low can wait one cycle for the previous access to clear the
+crossing. Every access is acknowledged, including one to an address that
+holds nothing.
 
 Address map
 -----------
@@ -237,11 +241,12 @@ Control write against a trigger read of one table word
 
 Configuration write during a crossing
     Each partition copies PATTERN_EN and MIN_LAYERS at its own edge 0, when
-    it takes a marker, and the top copies STRAIGHT_EN and CONTROL at edge 9
-    of the reference station. Every station therefore finds the segments of
+    it takes a marker, and the top copies STRAIGHT_EN and the station mask
+    at edge 9 of the reference station. Capture takes the reference station
+    from CONTROL at every edge. Every station therefore finds the segments of
     a crossing under the old or the new value throughout, in both halves of
-    its key range, and all four zones use one value of STRAIGHT_EN, the
-    reference station and the station mask. A setting is in use for every
+    its key range, and all four zones use one value of STRAIGHT_EN and the
+    station mask. A setting is in use for every
     crossing that starts 8 ``clk`` cycles or more after the ``ctl_clk`` edge
     at which ``ctl_ack`` rises.
 
@@ -252,8 +257,8 @@ Configuration write during a crossing
     into use between these edges gives that capture segments found under the
     old value on some stations and under the new value on the others. If
     every capture must use one value, write these two settings only while
-    the markers are aligned. STRAIGHT_EN and CONTROL reach a capture whole,
-    whatever the offset.
+    the markers are aligned. STRAIGHT_EN and the station mask reach a
+    capture whole, whatever the offset.
 
     TRACKS_OFF (CONTROL bit 8) is not copied at edge 9. Each track load reads
     it, and a write that meets a load gives the outcome that the
@@ -262,7 +267,10 @@ Configuration write during a crossing
 Control access while a domain is in reset
     The block accepts no request while ``ctl_rst_n`` or ``rst_n`` holds its
     domain in reset, and ``ctl_ack`` stays low. A request that is waiting
-    when the reset ends is then carried out.
+    when the reset ends is then carried out. An acknowledge that is already
+    high when ``rst_n`` falls stays high until ``ctl_req`` falls, and that of
+    an access which the ``clk`` domain made just before its reset can still
+    rise up to the third ``ctl_clk`` edge after the fall (see Resets).
 
 Resets
 ------
@@ -301,9 +309,12 @@ again after the reset.
 
 A reset of the ``clk`` domain alone during an access that is not yet
 acknowledged delays it: the access is made after the reset ends, on the
-registers' reset values. A write made before ``rst_n`` falls can still be
-acknowledged up to three ``ctl_clk`` cycles after it falls. The reset then
-clears it like any other setting.
+registers' reset values. The ``clk`` domain still works at the first and
+second ``clk`` edges after ``rst_n`` falls, and the reset clears every write
+made before the third edge like any other setting. The acknowledge of such a
+write can still rise up to the third ``ctl_clk`` edge after the fall. If it
+does not, the request is withdrawn and the write is made again after the
+reset.
 
 =========== ============================================ =====================
 reset       minimum length                               reason

@@ -157,8 +157,9 @@ segments of all four stations. A station whose bit in the station mask is set
 contributes no segment. A station whose marker is one cycle late contributes
 the segments of its previous crossing, and one whose marker is one cycle early
 those of the same crossing, because a partition holds its segments for two
-cycles. In every cycle in which a station's ``seg_first`` differs from the
-reference station's, that station's bit in ``STATUS`` is set.
+cycles. In every cycle in which a station's ``seg_first`` differs from that of
+the reference station that ``CONTROL`` names in that cycle, that station's bit
+in ``STATUS`` is set.
 
 Coordinate conversion
 ~~~~~~~~~~~~~~~~~~~~~
@@ -328,7 +329,7 @@ When ``TRACKS_OFF`` (``CONTROL`` bit 8) is 1 at the edge that loads a
 crossing's tracks (edge 22), all three slots of that load are sent empty:
 ``trk_valid`` is 0 and every bit of ``trk_data`` is 0, the pT byte included.
 ``trk_first`` is sent as for any other load. The top reads ``TRACKS_OFF`` at
-the load and does not copy it at edge 9 like the rest of ``CONTROL``, so one
+the load and does not copy it at edge 9 like the station mask, so one
 load uses one value for all three slots. Capture, coordinate conversion, track
 finding and the pT table reads go on as usual, and the first load after
 ``TRACKS_OFF`` returns to 0 sends its tracks.
@@ -347,9 +348,10 @@ Top timing
 The tracks of a crossing are loaded at edge 22 and held until the next
 crossing's tracks are loaded, at least two cycles. ``trk_first`` is 1 in the
 first cycle after each load. Crossings that the top did
-not capture produce no ``trk_first``. ``STRAIGHT_EN``, the reference station
-and the station mask are copied at edge 9 of each crossing, so all four zones
-use one setting.
+not capture produce no ``trk_first``. ``STRAIGHT_EN`` and the station mask
+are copied at edge 9 of each crossing, so all four zones use one setting. The
+reference station is read from ``CONTROL`` in every cycle, so after a write of
+``CONTROL`` capture follows the new reference from its next accepted marker.
 
 Latency and throughput
 ----------------------
@@ -369,15 +371,16 @@ Configuration changes
 ---------------------
 
 The pattern enables, the minimum layer count, the straightness enables, the
-reference station and the station mask are written through the control port
-into registers, and each pipeline copies them once per crossing as stated
-above. Every station therefore finds the segments of a crossing under either
-the old or the new value of a setting throughout, never a mixture, and the
-four zones use one value. A setting whose write is acknowledged at a
-``ctl_clk`` edge is in use for every crossing that starts 8 ``clk`` cycles or
-more after that edge. When the station markers are offset, one capture can
-combine stations that found their segments under different values, as the
-interface document describes under Configuration write during a crossing.
+station mask and the reference station are written through the control port
+into registers. The pipelines copy the first four once per crossing as stated
+above, and capture reads the reference station in every cycle. Every station
+therefore finds the segments of a crossing under either the old or the new
+value of a setting throughout, never a mixture, and the four zones use one
+value. A setting whose write is acknowledged at a ``ctl_clk`` edge is in use
+for every crossing that starts 8 ``clk`` cycles or more after that edge. When
+the station markers are offset, one capture can combine stations that found
+their segments under different values, as the interface document describes
+under Configuration write during a crossing.
 
 A write of ``TRACKS_OFF`` is in use 0 ``clk`` cycles after its acknowledge:
 every load at a ``clk`` edge after the ``ctl_clk`` edge at which ``ctl_ack``
