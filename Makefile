@@ -197,7 +197,7 @@ redo-floorplan redo-place redo-cts redo-route redo-eco redo-final: redo-%:
 
 # Views of the partition for the top, one session a corner
 # They are taken from the routed database if it stands when make starts, else from the
-# placement.
+# placement. Their checks take the derates of the level's constraints, so they follow those too.
 ifndef ABSTRACT_SOURCE
 ABSTRACT_SOURCE := $(if $(wildcard $(LAYOUT_RESULTS)/6_final.odb),6_final,3_place)
 endif
@@ -212,7 +212,7 @@ $(ABSTRACT)/$(DESIGN_NAME)_slow.lib: KIT_LIB = $(KIT_SLOW_LIB)
 $(ABSTRACT)/$(DESIGN_NAME)_fast.lib: KIT_LIB = $(KIT_FAST_LIB)
 $(ABSTRACT)/$(DESIGN_NAME)_typ.lib: KIT_LIB = $(KIT_TYP_LIB)
 $(ABSTRACT)/$(DESIGN_NAME)_%.lib: $(LAYOUT_RESULTS)/$(ABSTRACT_SOURCE).odb $(PROJECT_DIR)/flow/common/abstract.tcl \
-  $(if $(ROUTED_SOURCE),$(ABSTRACT)/$(DESIGN_NAME)_%.spef)
+  $(wildcard $(PROJECT_DIR)/constraints/$(LEVEL)/*) $(if $(ROUTED_SOURCE),$(ABSTRACT)/$(DESIGN_NAME)_%.spef)
 	mkdir -p $(@D)
 	ODB_FILE=$< KIT_LIB=$(KIT_LIB) MACRO_LIBS="$(if $(IS_TOP),$(SRAM_LIBS) $(PARTITION_VIEWS)/$(PARTITION)_$*.lib)" CORNER=$* OUT_FILE=$@ LEF_FILE=$(if $(filter slow,$*),$(ABSTRACT)/$(DESIGN_NAME).lef) \
 	  SPEF_FILE=$(if $(ROUTED_SOURCE),$(ABSTRACT)/$(DESIGN_NAME)_$*.spef) \
@@ -388,7 +388,8 @@ floorplan-check-test:
 
 # Continuous integration
 # Function checks of both levels, both levels through placement with the partition's
-# equivalence, the early sign-off of each placed level and the floorplan and table port checks.
+# equivalence, the early sign-off of each placed level and the floorplan, table port and view
+# OCV checks.
 .PHONY: ci ci-function ci-top
 ci: ci-function ci-seg_finder ci-top
 	@$(call timed,$(MAKE) generated && signoff run signoff/seg_finder.toml --only rebuilt --out build/ci/seg_finder_rebuilt,generated sign-off configuration)
@@ -397,6 +398,8 @@ ci: ci-function ci-seg_finder ci-top
 	@$(call timed,$(MAKE) floorplan-check-test,floorplan check on planted faults)
 	@$(call timed,$(MAKE) table-port-check,table port check)
 	@$(call timed,$(MAKE) table-port-check-test,table port check on a planted fault)
+	@$(call timed,$(MAKE) view-ocv-check,view OCV check)
+	@$(call timed,$(MAKE) view-ocv-check-test,view OCV check on views without derates)
 
 ci-function:
 	@$(call timed,signoff run signoff/oshakati_tf.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out build/ci/oshakati_tf,top function)

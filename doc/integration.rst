@@ -96,6 +96,13 @@ clock-to-output and hide hold misses at the top. In the release run
 clock at ss, 1.613 ns at tt and 1.072 ns at ff (smallest load and slew). The
 partition's views are the ones that the top was built and signed off with.
 
+Each Liberty view is written with the derates of the level's own sign-off in
+force. Its checks (setup, hold, pulse width and minimum period) therefore keep
+the on-chip variation of the level's internal clock tree and data paths, which
+your timer's derate does not scale, while its clock-to-output and
+combinational arcs stay nominal for your derate to scale. Do not derate the
+views' checks again in your constraints (``set_timing_derate -cell_check``).
+
 Outline and pins
 ----------------
 

@@ -25,8 +25,10 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Write nominal arcs, since the top applies its own derates and uncertainty
-unset_timing_derate
+# Write the model with the constraints' derates in force
+# The timer counts them into the model's checks alone and writes its delay arcs nominal. A
+# parent's derates scale those arcs but never the checks, which hold the level's whole clock
+# insertion. Uncertainty and source latency are the parent's to add.
 set_clock_uncertainty 0 [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNER) $::env(OUT_FILE)

@@ -157,14 +157,14 @@ versions and the step that each runs are in [tools/README.rst](tools/README.rst)
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | lock, function checks, coverage and mutants of both levels on the committed sources, the partition through placement with its equivalence checks, early sign-off of both levels, the generated sign-off configuration, the floorplan and table port checks and their planted-fault tests |
+| `make ci` | lock, function checks, coverage and mutants of both levels on the committed sources, the partition through placement with its equivalence checks, early sign-off of both levels, the generated sign-off configuration, the floorplan, table port and view OCV checks and their planted-fault tests |
 | `make signoff` | both levels of the committed sources to GDS, the sign-off of each level, the own checks and the views (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make signoff-1.2` | release 1.2 as released, in its exported build tree: both levels, the ECOs of 1.1 and 1.2, sign-off, own checks, views, the mask comparison and the TRACKS_OFF tests (needs a full clone) |
 | `make signoff-1.1`, `make signoff-1.0` | releases 1.1 and 1.0 as released, in the same tree (needs a full clone) |
 | `make signoff-2.0` | release 2.0 as released, exported from its commit into `build/release_2_0/tree`: both levels, sign-off, own checks and views (needs a full clone) |
 | `make release-2-0-layouts` | both levels of release 2.0 to GDS in that tree, without sign-off |
 | `make release-2-1-equivalence` | the routed top of this tree against that of release 2.0, every register paired, with the partition and SRAMs compared at their pins (`-test` inverts one register's input; needs a full clone) |
-| `make LEVEL=seg_finder final abstract` | the partition to GDS and its views for the top |
+| `make LEVEL=seg_finder final`, then `make LEVEL=seg_finder abstract` | the partition to GDS, then its views for the top (two calls, because the views are taken from the routed database only if it stands when make starts) |
 | `make LEVEL=oshakati_tf final` | the top to GDS |
 | `make LEVEL=oshakati_tf checks` | the own checks on the routed layouts, flat timing and the port budgets of every partition pin included (`budget-check`, `-test` plants a shift budget) |
 | `make mutant-lockstep` | the partition's surviving mutants, edited into the RTL, in lockstep with the unchanged partition (`-test` finds mutants 18, 28 and 96) |
@@ -174,6 +174,7 @@ versions and the step that each runs are in [tools/README.rst](tools/README.rst)
 | `make generated` | the partition's sign-off budget rows and feed points |
 | `make views` | the hand-off views below |
 | `make table-port-check` | the bench's collide run with the table port assertion (`-test` plants a fault) |
+| `make view-ocv-check` | a small block timed in a parent with the top's derates, flat and through a view that the view script writes, at ff and ss (`-test` writes the view without derates) |
 
 In the exported tree (`build/release_1x/tree`), its own README lists the
 targets of the 1.x ECOs, such as `differences-test`, `metal-eco-test`,
@@ -193,7 +194,7 @@ of release 1.2 into the exported tree, the partition's into
 |---|---|
 | GDS, the top's with partitions and SRAMs merged | `LEVEL.gds` |
 | LEF | `LEVEL.lef` |
-| Liberty at ss, tt and ff, one session a corner | `LEVEL_slow.lib`, `LEVEL_typ.lib`, `LEVEL_fast.lib` |
+| Liberty at ss, tt and ff, one session a corner, with the level's own OCV in its checks | `LEVEL_slow.lib`, `LEVEL_typ.lib`, `LEVEL_fast.lib` |
 | netlist | `LEVEL.v` |
 | SPEF at each corner | `LEVEL_slow.spef`, `LEVEL_typ.spef`, `LEVEL_fast.spef` |
 | plain SDC by mode, the partition's with its final budgets | `LEVEL_func.sdc`, `LEVEL_shift.sdc` |
