@@ -239,6 +239,56 @@ budget-check-test: $(if $(IS_TOP),check-netlists check-parasitics $(SRAM_LIBS))
 	  grep -q '^Port budgets: FAIL shift chains output max' $(FAULTS)/port_budgets.log || status=0; \
 	  $(call caught,$(FAULTS)/port_budgets.log,PORT BUDGETS,$$status,a chains budget under what is seen)
 
+# On-chip variation in the views
+# A small block, one input through a delay cell into a flip-flop behind 23 clock buffers, is
+# written into a view by the view script and timed in a parent with the top's derates,
+# once flat and once through that view, at ff and ss. The check fails when the view is optimistic
+# against flat timing, or pessimistic by an arc derated twice. The test writes the view with the
+# derates unset, as the script once did, and passes when the check finds the view optimistic in
+# hold and setup at both corners. Each session is one thread, and the whole takes seconds.
+VIEW_OCV_CASE = $(PROJECT_DIR)/tests/cases/view_ocv
+VIEW_OCV_DIR = $(PROJECT_DIR)/build/view_ocv
+VIEW_OCV_CORNERS = fast slow
+VIEW_OCV_PNR = $(PNR_EXE) -exit -no_init -no_splash -threads 1
+VIEW_OCV_NOMINAL = $(VIEW_OCV_DIR)/abstract_nominal.tcl
+# $(1) log, $(2) step, $(3) command
+view_ocv_step = $(3) > $(1) 2>&1 || { tail -5 $(1); echo "VIEW OCV FAIL: $(2) ended with an error, see $(1)"; exit 1; }
+# $(1) corner, $(2) folder, $(3) view or empty for flat
+view_ocv_timing = KIT_LIB=$(KIT_$(call upper,$(1))_LIB) VIEW_FILE=$(3) BLOCK_FILE=$(VIEW_OCV_CASE)/ocv_block.v \
+  PARENT_FILE=$(VIEW_OCV_CASE)/ocv_parent.v PARENT_SDC=$(VIEW_OCV_CASE)/ocv_parent.sdc \
+  OUT_FILE=$(2)/$(if $(3),view,flat)_$(1).txt $(VIEW_OCV_PNR) $(PROJECT_DIR)/scripts/view_ocv_timing.tcl
+# $(1) view script, $(2) folder
+view_ocv = rm -rf $(2) && mkdir -p $(2) && ( \
+  echo "View OCV: writing the database of the case"; \
+  $(call view_ocv_step,$(2)/database.log,the database,LEF_FILES="$(KIT_TECH_LEF) $(KIT_CELL_LEF)" KIT_LIB=$(KIT_TYP_LIB) \
+    VERILOG_FILE=$(VIEW_OCV_CASE)/ocv_block.v DESIGN_NAME=ocv_block OUT_FILE=$(2)/ocv_block.odb \
+    $(VIEW_OCV_PNR) $(PROJECT_DIR)/scripts/view_ocv_block.tcl); \
+  $(foreach corner,$(VIEW_OCV_CORNERS), \
+    echo "View OCV: $(corner) view by $(notdir $(1)), then flat and view timing"; \
+    $(call view_ocv_step,$(2)/abstract_$(corner).log,the $(corner) view,ODB_FILE=$(2)/ocv_block.odb \
+      KIT_LIB=$(KIT_$(call upper,$(corner))_LIB) MACRO_LIBS= CORNER=$(corner) OUT_FILE=$(2)/ocv_block_$(corner).lib \
+      LEF_FILE= SPEF_FILE= CLOCK_TREE=1 DESIGN_NAME=ocv_block SDC_FILE=$(VIEW_OCV_CASE)/ocv_block.sdc $(VIEW_OCV_PNR) $(1)); \
+    $(call view_ocv_step,$(2)/flat_$(corner).log,flat timing at $(corner),$(call view_ocv_timing,$(corner),$(2))); \
+    $(call view_ocv_step,$(2)/timing_$(corner).log,view timing at $(corner),$(call view_ocv_timing,$(corner),$(2),$(2)/ocv_block_$(corner).lib));) \
+  $(PYTHON_EXE) $(PROJECT_DIR)/scripts/view_ocv_compare.py $(2) --corners $(VIEW_OCV_CORNERS) )
+
+.PHONY: view-ocv-check view-ocv-check-test
+view-ocv-check:
+	@mkdir -p $(VIEW_OCV_DIR)
+	@$(call view_ocv,$(PROJECT_DIR)/flow/common/abstract.tcl,$(VIEW_OCV_DIR)/view) 2>&1 | tee $(VIEW_OCV_DIR)/view_ocv.log; \
+	  $(call verdict,$(VIEW_OCV_DIR)/view_ocv.log,VIEW OCV,$$?)
+
+view-ocv-check-test:
+	@mkdir -p $(VIEW_OCV_DIR)
+	@sed 's/^write_timing_model /unset_timing_derate\n&/' $(PROJECT_DIR)/flow/common/abstract.tcl > $(VIEW_OCV_NOMINAL); \
+	  grep -q '^unset_timing_derate$$' $(VIEW_OCV_NOMINAL) || { echo "FAIL: no write_timing_model line in the view script to plant the fault on"; exit 1; }
+	@$(call view_ocv,$(VIEW_OCV_NOMINAL),$(VIEW_OCV_DIR)/faults) > $(VIEW_OCV_DIR)/view_ocv_faults.log 2>&1; status=$$?; \
+	  grep -E '^(View OCV: FAIL|VIEW OCV)' $(VIEW_OCV_DIR)/view_ocv_faults.log; \
+	  for check in $(foreach corner,$(VIEW_OCV_CORNERS),$(corner):hold $(corner):setup); do \
+	    grep -q "^View OCV: FAIL $${check%:*} $${check#*:} input: the view is optimistic" $(VIEW_OCV_DIR)/view_ocv_faults.log || status=0; \
+	  done; \
+	  $(call caught,$(VIEW_OCV_DIR)/view_ocv_faults.log,VIEW OCV,$$status,views written without the derates)
+
 # Table port collision check on the RTL
 # The bench's collide run with a bound assertion on every table wrapper, in the simulator,
 # since sign-off's bench rejects a bench that reaches inside the design. The planted fault
