@@ -680,3 +680,60 @@ Status of rows D1 to D5 at release 2.1:
 - D4: the check reads both sides at ss, tt and ff. The tightest minimum of 2.1 is at ss (hits,
   +0.026 ns, run ``top_budget_4``).
 - D5: no control budget moved, so the partition's hold cells are those of 2.0.
+
+Faults found in release 2.1
+---------------------------
+
+Three faults in the function of release 2.1, which is the function of 1.2, were found by working
+cases through the specification and were seen on the RTL. A fourth concerns the hand-off views.
+Release 2.2 carries the fixes into both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - Muons A, B and C are sent in crossing n. In crossing n+1 a new muon N
+       on stations 1 and 3 (straightness pattern 1, rank 10) loses every
+       slot to the stretched copies of A, B and C (pattern 0, rank 11),
+       which are sent invalid, and N is never sent.
+     - high
+     - Each key carries a new flag E from the zone's new image. The best
+       three of a zone, the merge and the slot order rank by 16 E + T, as
+       the partition ranks a new segment first.
+     - Bench: ``test=review`` (partition) and ``test=cases`` (top), new
+       track among stretched copies.
+   * - F2
+     - One muon seen by zone 0 through stations 1 and 3 (key 42) and by
+       zone 1 through stations 3 and 4 (key 45) is sent as two tracks that
+       carry station 3's one segment.
+     - high
+     - A candidate is also removed by one of another zone ahead of it that
+       takes the same segment of some station.
+     - Bench: two zones share a segment.
+   * - F3
+     - A muon whose layers arrive over two or three crossings is sent in
+       each of them, because every rise of a count set the new flag. This is
+       the last sentence of S1, which the fix of S1 did not cover.
+     - high
+     - A key is new only when none of keys k-1 to k+1 was held (count at the
+       layer threshold) in the previous crossing. A slot is valid when its
+       key has a new station and at most one old one, so a station that
+       completes after two others have made a track sends nothing more,
+       while the first part of S1 still holds.
+     - Bench: layers 1-4 then 5-6; layers 1-4, 5, then 6; stations 1 and 3,
+       then station 2; S1 and S2 as before.
+   * - F4
+     - The Liberty views were written with the derates removed, so their
+       check arcs held the level's whole clock insertion without its OCV,
+       which a parent's derate does not scale. A model of 4.3 ns of clock
+       buffers read 0.254 ns too much hold slack at ss.
+     - high
+     - The views are written with the level's sign-off derates in force;
+       their delay arcs stay nominal.
+     - ``make view-ocv-check`` and its ``-test``.

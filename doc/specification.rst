@@ -11,7 +11,7 @@ transverse momentum (pT) and sends them north. The main clock ``clk`` runs at
 specified in the interface document (:doc:`interface`), the floorplan, clock
 and power in the physical plan (:doc:`physical_plan`).
 
-This document defines the function of release 1.2 exactly enough to build the
+This document defines the function of release 2.2 exactly enough to build the
 reference model from it. Every rule below is one that the testbench checks.
 
 Parameters
@@ -103,11 +103,14 @@ run of equal ranks the lowest key therefore survives.
 New flag
 ~~~~~~~~
 
-Key k is new when C(k) is greater than each of C'(k-1), C'(k) and C'(k+1),
-the counts of the previous accepted crossing (0 beyond the edges and after a
-reset). The flag marks the crossing in which a muon's count rises. It does
-not suppress a segment. It orders the selection below and tells the top which
-tracks are new.
+A key is held in a crossing when its count C(k) is at least L = max(``min_layers``,
+1) under that crossing's ``min_layers``. Key k is new when none of keys k-1, k
+and k+1 was held in the previous accepted crossing (keys beyond the edges, and
+every key after a reset, were not held). A muon is therefore new in the first
+crossing in which it reaches L layers in this station, however its layers
+spread over crossings, and its stretched copies and the later rises of its
+count are not new. The flag does not suppress a segment. It orders the
+selection below and tells the top which segments are new.
 
 Selection
 ~~~~~~~~~
@@ -185,7 +188,8 @@ Zone images
 
 Each of the four zones has an image of 4 stations by 80 phi bins. Bit
 (z, n, b) is set when station n has a segment with zone mask bit z set and
-phi bin b.
+phi bin b. The new image of the zone has bit (z, n, b) set when such a segment
+also has its new flag set.
 
 Straightness patterns
 ~~~~~~~~~~~~~~~~~~~~~
@@ -209,6 +213,15 @@ pattern with the highest rank 4 Q + (3 - s), which is also the key's rank
 T(z, k). With no pattern enabled, or Q = 0, T(z, k) = 0. A key is a candidate
 when Q is at least 2.
 
+A station of M is new at the key when any bin from k - w(S, n) to k + w(S, n)
+of its new image row is set, and old otherwise. The key is new, E(z, k) = 1,
+when at least one station of M is new and at most one is old. A track needs
+two stations, so a candidate with two old stations could already be formed
+from the stretched copies of an earlier crossing and is not new, while a
+station that completes one crossing after the other stations of its muon
+still makes a new candidate. The selection rank of the key is
+U(z, k) = 16 E(z, k) + T(z, k).
+
 Zone ghost cancellation
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -228,14 +241,23 @@ candidate, and a second muon elsewhere in the zone keeps its own.
 Best three and merge
 ~~~~~~~~~~~~~~~~~~~~
 
-Each zone keeps its three surviving candidates of highest rank, lower key
-first among equal ranks. Of the twelve, a candidate is removed when a
-candidate of a neighbouring zone (zone number one higher or lower) lies at a
-key at most one bin away and has a higher rank, or an equal rank and a lower
-zone number. All twelve are compared at once, so a removed candidate can
-still remove another. The three remaining candidates of highest rank become
-track slots 0, 1 and 2, ordered by rank, then lower zone, then lower key.
-Unfilled slots are empty.
+Each zone keeps its three surviving candidates of highest selection rank U,
+lower key first among equal ranks. A new candidate therefore takes precedence
+over stretched copies of older muons, as in the station partition.
+
+Of the twelve, candidate c is removed by a candidate d of another zone that is
+ahead of it, with a higher U, or an equal U and a lower zone number, when
+either of these holds:
+
+* d lies in a neighbouring zone (zone number one higher or lower) at a key at
+  most one bin away.
+* c and d share a segment: for some station, both match a segment of that
+  station and take the same one, as Segment match below defines for a slot.
+
+All twelve are compared at once, so a removed candidate can still remove
+another. The three remaining candidates of highest U become track slots 0, 1
+and 2, ordered by U, then lower zone, then lower key. Unfilled slots are
+empty.
 
 Segment match
 ~~~~~~~~~~~~~
@@ -249,11 +271,11 @@ same crossing as the candidate.
 
 The track's station mask holds the matched stations, and the segment taken
 for a station is its matched segment. The track's phi and theta are those of
-the matched segment of the first station in the order 2, 3, 1, 4. A track is
-new when any matched segment has its new flag set. A slot is sent
-as valid only when it holds a candidate and the track is new. Tracks of
-stretched copies of a muon are thereby sent once, in the crossing in which a
-station's count rises.
+the matched segment of the first station in the order 2, 3, 1, 4. A slot is
+sent as valid only when it holds a candidate whose key is new (E = 1). A muon
+is thereby sent once, in the crossing in which its second station reaches the
+layer threshold, and its stretched copies and later rises of its counts are
+not sent again.
 
 pT assignment
 ~~~~~~~~~~~~~
@@ -412,6 +434,10 @@ release change
 1.1     field D5 of the pT address takes shift 5 in place of 4
 1.2     ``CONTROL`` bit 8 (``TRACKS_OFF``) withholds the tracks of a
         load, and ``INFO`` bits 11:8 (``REVISION``) read 1
+2.2     a segment is new only in the first crossing in which its key is
+        held; the top ranks new candidates first, removes a candidate
+        that shares a segment with one of another zone ahead of it, and
+        sends a slot as valid when its key is new
 ======= =============================================================
 
 At shift 4, D5 steps by 16 phi units and saturates at 240 units (7.5 bins).

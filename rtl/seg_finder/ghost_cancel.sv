@@ -18,8 +18,10 @@ module ghost_cancel
   logic crossing_gated_clk;
   logic [HALF_STRIPS-1:0][2:0] count;
   logic [HALF_STRIPS:0] above_lower;
-  logic [HALF_STRIPS+1:0][2:0] previous_count;
-  logic [HALF_STRIPS-1:0][2:0] stored_count;
+  logic [2:0] threshold;
+  logic [HALF_STRIPS-1:0] held;
+  logic [HALF_STRIPS+1:0] previous_held;
+  logic [HALF_STRIPS-1:0] stored_held;
   logic [HALF_STRIPS-1:0][6:0] survivor_rank;
   logic [PAIRS-1:0][7:0] pair_rank;
 
@@ -44,8 +46,15 @@ module ghost_cancel
     assign above_lower[k] = key_rank[k] > key_rank[k-1];
   end
 
-  // Pad the previous counts with empty keys
-  assign previous_count = {3'd0, stored_count, 3'd0};
+  // Hold a key that reaches the crossing's layer threshold, which is at least one layer
+  assign threshold = (key_min_layers == 3'd0) ? 3'd1 : key_min_layers;
+
+  for (genvar k = 0; k < HALF_STRIPS; k++) begin : g_held
+    assign held[k] = count[k] >= threshold;
+  end
+
+  // Pad the previous crossing's held keys with empty keys
+  assign previous_held = {1'b0, stored_held, 1'b0};
 
   for (genvar k = 0; k < HALF_STRIPS; k++) begin : g_key
     logic survives;
@@ -54,8 +63,8 @@ module ghost_cancel
     // Keep a key above its lower neighbour and not below its upper one
     assign survives = above_lower[k] && !above_lower[k+1] && (count[k] >= key_min_layers);
 
-    // Flag a count above the previous crossing at the key and both neighbours
-    assign is_new = (count[k] > previous_count[k]) && (count[k] > previous_count[k+1]) && (count[k] > previous_count[k+2]);
+    // Flag a key when neither it nor a neighbour was held in the previous crossing
+    assign is_new = !(previous_held[k] || previous_held[k+1] || previous_held[k+2]);
 
     assign survivor_rank[k] = survives ? {is_new, key_rank[k]} : 7'd0;
   end
@@ -77,12 +86,12 @@ module ghost_cancel
     select_pair <= pair_rank;
   end
 
-  // Keep this crossing's counts for the next one
+  // Keep this crossing's held keys for the next one
   always_ff @(posedge crossing_gated_clk) begin
     if (!rst_n) begin
-      stored_count <= '0;
+      stored_held <= '0;
     end else begin
-      stored_count <= count;
+      stored_held <= held;
     end
   end
 

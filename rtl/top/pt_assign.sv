@@ -9,10 +9,10 @@ module pt_assign
   input  logic segment_first,
   input  logic slot_first,
   input  logic [TRACKS-1:0] slot_candidate,
+  input  logic [TRACKS-1:0] slot_new,
   input  logic [TRACKS-1:0][1:0] slot_zone,
   input  logic [TRACKS-1:0][STATIONS-1:0] slot_mask,
   input  logic [TRACKS-1:0][STATIONS-1:0] slot_choice,
-  input  logic [2*STATIONS-1:0] segment_new,
   input  logic [2*STATIONS-1:0][PHI_BITS-1:0] segment_phi,
   input  logic [2*STATIONS-1:0][THETA_BITS-1:0] segment_theta,
   output logic [TRACKS-1:0] pt_rd_en,
@@ -173,17 +173,8 @@ module pt_assign
     end
   end
 
-  // Send a slot only when one of its matched segments is new
-  always_comb begin
-    for (int t = 0; t < TRACKS; t++) begin
-      next_valid[t] = 1'b0;
-      for (int n = 0; n < STATIONS; n++) begin
-        if (slot_mask[t][n] && segment_new[2*n+int'(slot_choice[t][n])]) begin
-          next_valid[t] = slot_candidate[t];
-        end
-      end
-    end
-  end
+  // Send a slot only when its candidate is new
+  assign next_valid = slot_candidate & slot_new;
 
   // Read a table only for a slot that holds a candidate
   always_ff @(posedge clk) begin

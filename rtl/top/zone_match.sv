@@ -2,11 +2,16 @@
 
 module zone_match
   import tf_pkg::*;
+#(
+  parameter int ENABLE_BLOCKS = 4
+)
 (
   input  logic clk,
   input  logic [1:0][STATIONS-1:0][PHI_BINS-1:0] image,
-  input  logic [STRAIGHT_PATTERNS-1:0] straight_en,
+  input  logic [1:0][STATIONS-1:0][PHI_BINS-1:0] new_image,
+  input  logic [1:0][ENABLE_BLOCKS-1:0][STRAIGHT_PATTERNS-1:0] straight_en,
   output logic [1:0][PHI_BINS/2-1:0][3:0] item_rank,
+  output logic [1:0][PHI_BINS/2-1:0] item_new,
   output logic [1:0][PHI_BINS/2-1:0] item_odd,
   output logic [1:0][PHI_BINS/2-1:0] item_lower,
   output logic [1:0][PHI_BINS/2-1:0] item_level
@@ -56,15 +61,18 @@ module zone_match
   localparam logic [STATIONS-1:0] FIXED = fixed_stations();
 
   logic [1:0][PHI_BINS-1:0][3:0] rank;
+  logic [1:0][PHI_BINS-1:0] key_new;
   logic [1:0][PHI_BINS:0] rising;
   logic [1:0][PHI_BINS:0] level_step;
   logic [1:0][ITEMS-1:0][3:0] next_rank;
+  logic [1:0][ITEMS-1:0] next_new;
   logic [1:0][ITEMS-1:0] next_odd;
   logic [1:0][ITEMS-1:0] next_lower;
   logic [1:0][ITEMS-1:0] next_level;
 
   for (genvar z = 0; z < 2; z++) begin : g_zone
     logic [MAX_WIDTH:0][STATIONS-1:0][PHI_BINS-1:0] span;
+    logic [MAX_WIDTH:0][STATIONS-1:0][PHI_BINS-1:0] new_span;
 
     // Widen the windows by doubling, so that a window of 8 bins is four gates deep; a half window
     // that reaches past the edge is taken at the edge bin, whose window lies inside the whole one
@@ -84,9 +92,28 @@ module zone_match
       end
     end
 
+    // Widen the new image's windows the same way
+    always_comb begin
+      for (int w = 0; w <= MAX_WIDTH; w++) begin
+        for (int n = 0; n < STATIONS; n++) begin
+          for (int k = 0; k < PHI_BINS; k++) begin
+            if (w == 0) begin
+              new_span[w][n][k] = new_image[z][n][k];
+            end else if (w % 2 == 0) begin
+              new_span[w][n][k] = new_span[w/2][n][(k - w / 2 < 0) ? 0 : k - w / 2] | new_span[w/2][n][(k + w / 2 >= PHI_BINS) ? PHI_BINS - 1 : k + w / 2];
+            end else begin
+              new_span[w][n][k] = new_span[w-1][n][k] | (k - w >= 0 ? new_image[z][n][k-w] : 1'b0) | (k + w < PHI_BINS ? new_image[z][n][k+w] : 1'b0);
+            end
+          end
+        end
+      end
+    end
+
     for (genvar k = 0; k < PHI_BINS; k++) begin : g_key
       logic [STATIONS-1:0][STRAIGHT_PATTERNS-1:0] reach;
       logic [STATIONS-1:0] hit;
+      logic [STATIONS-1:0] fresh;
+      logic [STATIONS-1:0] old;
       logic [STRAIGHT_PATTERNS-2:0] fits;
       logic [STATIONS:1] count;
       logic [1:0] level;
@@ -95,9 +122,9 @@ module zone_match
       // Mark each station that an enabled pattern up to pattern j holds
       always_comb begin
         for (int n = 0; n < STATIONS; n++) begin
-          reach[n][0] = straight_en[0] & span[STRAIGHT_WIDTH[0][n]][n][k];
+          reach[n][0] = straight_en[z][k*ENABLE_BLOCKS/PHI_BINS][0] & span[STRAIGHT_WIDTH[0][n]][n][k];
           for (int j = 1; j < STRAIGHT_PATTERNS; j++) begin
-            reach[n][j] = reach[n][j-1] | (straight_en[j] & span[STRAIGHT_WIDTH[j][n]][n][k]);
+            reach[n][j] = reach[n][j-1] | (straight_en[z][k*ENABLE_BLOCKS/PHI_BINS][j] & span[STRAIGHT_WIDTH[j][n]][n][k]);
           end
           hit[n] = reach[n][STRAIGHT_PATTERNS-1];
         end
@@ -126,6 +153,23 @@ module zone_match
       end
 
       assign rank[z][k] = count[2] ? {level, order} : 4'd0;
+
+      // Mark the stations that a new segment holds under the chosen pattern. A key is new with a
+      // new station and at most one old one, since two old stations already made a track earlier.
+      always_comb begin
+        logic [STATIONS:1] old_count;
+        for (int n = 0; n < STATIONS; n++) begin
+          fresh[n] = 1'b0;
+          for (int s = 0; s < STRAIGHT_PATTERNS; s++) begin
+            if (order == 2'(STRAIGHT_PATTERNS - 1 - s)) begin
+              fresh[n] = new_span[STRAIGHT_WIDTH[s][n]][n][k];
+            end
+          end
+          old[n] = hit[n] && !fresh[n];
+        end
+        old_count = ones(old);
+        key_new[z][k] = |fresh && !old_count[2];
+      end
     end
 
     // Compare each key with the key below it
@@ -156,11 +200,13 @@ module zone_match
         level_odd = level_step[z][2*p+2];
         if (rising[z][2*p+1]) begin
           next_rank[z][p] = rank[z][2*p+1];
+          next_new[z][p] = key_new[z][2*p+1];
           next_odd[z][p] = 1'b1;
           next_lower[z][p] = falls_odd;
           next_level[z][p] = level_odd;
         end else begin
           next_rank[z][p] = rising[z][2*p] ? rank[z][2*p] : 4'd0;
+          next_new[z][p] = rising[z][2*p] && key_new[z][2*p];
           next_odd[z][p] = 1'b0;
           next_lower[z][p] = falls_even || (level_even && falls_odd);
           next_level[z][p] = level_even && level_odd;
@@ -171,6 +217,7 @@ module zone_match
 
   always_ff @(posedge clk) begin
     item_rank <= next_rank;
+    item_new <= next_new;
     item_odd <= next_odd;
     item_lower <= next_lower;
     item_level <= next_level;

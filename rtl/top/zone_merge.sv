@@ -9,12 +9,13 @@ module zone_merge
   input  logic lower_pair,
   input  logic upper_pair,
   input  logic alive_first,
-  input  logic [1:0][2:0][3:0] best_rank,
+  input  logic [1:0][2:0][4:0] best_rank,
   input  logic [1:0][2:0][KEY_BITS-1:0] best_key,
   input  logic [2*STATIONS-1:0] seg_valid,
   input  logic [2*STATIONS-1:0][ZONES-1:0] seg_zone,
   input  logic [2*STATIONS-1:0][PHI_BITS-BIN_SHIFT-1:0] seg_bin,
   output logic [TRACKS-1:0] slot_candidate,
+  output logic [TRACKS-1:0] slot_new,
   output logic [TRACKS-1:0][1:0] slot_zone,
   output logic [TRACKS-1:0][STATIONS-1:0] slot_mask,
   output logic [TRACKS-1:0][STATIONS-1:0] slot_choice
@@ -39,18 +40,40 @@ module zone_merge
 
   localparam int MAX_WIDTH = widest();
 
+  // Count the candidates ahead up to three, as a thermometer with bit q set for more than q, by a
+  // tree of pairs rather than an adder, since only the first three places are loaded
+  function automatic logic [2:0] count_ahead(input logic [ALL-1:0] bits);
+    logic [15:0][2:0] level;
+    level = '0;
+    for (int i = 0; i < ALL; i++) begin
+      level[i] = {2'b00, bits[i]};
+    end
+    for (int width = 16; width > 1; width = width / 2) begin
+      for (int i = 0; i < width / 2; i++) begin
+        logic [2:0] left;
+        logic [2:0] right;
+        left = level[2*i];
+        right = level[2*i+1];
+        level[i] = {left[2] | right[2] | (left[1] & right[0]) | (left[0] & right[1]),
+                    left[1] | right[1] | (left[0] & right[0]),
+                    left[0] | right[0]};
+      end
+    end
+    count_ahead = level[0];
+  endfunction
+
   function automatic int zone_pair(input int lower, input int upper);
     zone_pair = lower * (2 * ZONES - lower - 1) / 2 + upper - lower - 1;
   endfunction
 
-  logic [PAIR-1:0][3:0] rank;
+  logic [PAIR-1:0][4:0] rank;
   logic [PAIR-1:0][KEY_BITS-1:0] key;
   logic [PAIR-1:0][STATIONS-1:0] mask;
   logic [PAIR-1:0][STATIONS-1:0] choice;
 
   logic held_enable;
   logic held_clk;
-  logic [PAIR-1:0][3:0] held_rank;
+  logic [PAIR-1:0][4:0] held_rank;
   logic [PAIR-1:0][KEY_BITS-1:0] held_key;
   logic [PAIR-1:0][STATIONS-1:0] held_mask;
   logic [PAIR-1:0][STATIONS-1:0] held_choice;
@@ -60,19 +83,23 @@ module zone_merge
   logic slot_enable;
   logic slot_clk;
 
-  logic [ALL-1:0][3:0] all_rank;
+  logic [ALL-1:0][4:0] all_rank;
   logic [ALL-1:0][KEY_BITS-1:0] all_key;
   logic [ALL-1:0] next_alive;
   logic [ZONE_PAIRS-1:0][KEEP-1:0][KEEP-1:0] next_at_least;
 
   logic [ALL-1:0] alive;
+  logic [ALL-1:0] present;
+  logic [ALL-1:0] alive_new;
   logic [ALL-1:0][STATIONS-1:0] alive_mask;
   logic [ALL-1:0][STATIONS-1:0] alive_choice;
   logic [ZONE_PAIRS-1:0][KEEP-1:0][KEEP-1:0] at_least;
 
+  logic [ALL-1:0] kept;
   logic [ALL-1:0][ALL-1:0] ahead;
-  logic [ALL-1:0][3:0] place;
+  logic [ALL-1:0][2:0] place;
   logic [TRACKS-1:0] next_candidate;
+  logic [TRACKS-1:0] next_new;
   logic [TRACKS-1:0][1:0] next_zone;
   logic [TRACKS-1:0][STATIONS-1:0] next_mask;
   logic [TRACKS-1:0][STATIONS-1:0] next_choice;
@@ -174,11 +201,11 @@ module zone_merge
         end else begin
           beats = 1'b0;
         end
-        if (all_rank[d] != 4'd0 && near && beats) begin
+        if (all_rank[d] != 5'd0 && near && beats) begin
           removed = 1'b1;
         end
       end
-      next_alive[c] = all_rank[c] != 4'd0 && !removed;
+      next_alive[c] = all_rank[c] != 5'd0 && !removed;
     end
   end
 
@@ -196,15 +223,47 @@ module zone_merge
   always_ff @(posedge alive_clk) begin
     if (!rst_n) begin
       alive <= '0;
+      present <= '0;
     end else begin
       alive <= next_alive;
+      for (int c = 0; c < ALL; c++) begin
+        present[c] <= all_rank[c] != 5'd0;
+      end
     end
   end
 
   always_ff @(posedge alive_clk) begin
+    for (int c = 0; c < ALL; c++) begin
+      alive_new[c] <= all_rank[c][4];
+    end
     alive_mask <= {mask, held_mask};
     alive_choice <= {choice, held_choice};
     at_least <= next_at_least;
+  end
+
+  // Remove a candidate that shares a matched segment with a candidate of another zone ahead of it.
+  // Every present candidate takes part, so one removed by a neighbour can still remove another.
+  always_comb begin
+    for (int c = 0; c < ALL; c++) begin
+      logic removed;
+      removed = 1'b0;
+      for (int d = 0; d < ALL; d++) begin
+        logic shared;
+        logic beats;
+        shared = |(alive_mask[c] & alive_mask[d] & ~(alive_choice[c] ^ alive_choice[d]));
+        if (d / KEEP < c / KEEP) begin
+          beats = at_least[zone_pair(d / KEEP, c / KEEP)][d % KEEP][c % KEEP];
+        end else if (d / KEEP > c / KEEP) begin
+          beats = !at_least[zone_pair(c / KEEP, d / KEEP)][c % KEEP][d % KEEP];
+        end else begin
+          beats = 1'b0;
+        end
+        if (present[d] && shared && beats) begin
+          removed = 1'b1;
+        end
+      end
+      kept[c] = alive[c] && !removed;
+    end
   end
 
   // Order the remaining candidates
@@ -212,26 +271,28 @@ module zone_merge
     for (int c = 0; c < ALL; c++) begin
       for (int d = 0; d < ALL; d++) begin
         if (d / KEEP == c / KEEP) begin
-          ahead[c][d] = alive[d] && d < c;
+          ahead[c][d] = kept[d] && d < c;
         end else if (d / KEEP < c / KEEP) begin
-          ahead[c][d] = alive[d] && at_least[zone_pair(d / KEEP, c / KEEP)][d % KEEP][c % KEEP];
+          ahead[c][d] = kept[d] && at_least[zone_pair(d / KEEP, c / KEEP)][d % KEEP][c % KEEP];
         end else begin
-          ahead[c][d] = alive[d] && !at_least[zone_pair(c / KEEP, d / KEEP)][c % KEEP][d % KEEP];
+          ahead[c][d] = kept[d] && !at_least[zone_pair(c / KEEP, d / KEEP)][c % KEEP][d % KEEP];
         end
       end
-      place[c] = 4'($countones(ahead[c]));
+      place[c] = count_ahead(ahead[c]);
     end
   end
 
   always_comb begin
     for (int p = 0; p < TRACKS; p++) begin
       next_candidate[p] = 1'b0;
+      next_new[p] = 1'b0;
       next_zone[p] = '0;
       next_mask[p] = '0;
       next_choice[p] = '0;
       for (int c = 0; c < ALL; c++) begin
-        if (alive[c] && place[c] == 4'(p)) begin
+        if (kept[c] && place[c] == 3'((1 << p) - 1)) begin
           next_candidate[p] = 1'b1;
+          next_new[p] = next_new[p] | alive_new[c];
           next_zone[p] = next_zone[p] | 2'(c / KEEP);
           next_mask[p] = next_mask[p] | alive_mask[c];
           next_choice[p] = next_choice[p] | alive_choice[c];
@@ -259,6 +320,7 @@ module zone_merge
   end
 
   always_ff @(posedge slot_clk) begin
+    slot_new <= next_new;
     slot_zone <= next_zone;
     slot_mask <= next_mask;
     slot_choice <= next_choice;

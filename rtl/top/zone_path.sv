@@ -33,7 +33,6 @@ module zone_path
 
   logic [1:0] line_clk;
   logic [1:0][SEGMENTS-1:0] line_valid;
-  logic [1:0][SEGMENTS-1:0] line_new;
   logic [1:0][SEGMENTS-1:0][PHI_BITS-1:0] line_phi;
   logic [1:0][SEGMENTS-1:0][THETA_BITS-1:0] line_theta;
   logic [1:0][SEGMENTS-1:0][ZONES-1:0] line_zone;
@@ -41,7 +40,6 @@ module zone_path
   logic match_enable;
   logic match_clk;
   logic [SEGMENTS-1:0] match_valid;
-  logic [SEGMENTS-1:0] match_new;
   logic [SEGMENTS-1:0][PHI_BITS-1:0] match_phi;
   logic [SEGMENTS-1:0][THETA_BITS-1:0] match_theta;
   logic [SEGMENTS-1:0][ZONES-1:0] match_zone;
@@ -49,19 +47,21 @@ module zone_path
 
   logic crossing_enable;
   logic crossing_clk;
-  logic [SEGMENTS-1:0] crossing_new;
   logic [SEGMENTS-1:0][PHI_BITS-1:0] crossing_phi;
   logic [SEGMENTS-1:0][THETA_BITS-1:0] crossing_theta;
 
   logic [1:0][STATIONS-1:0][PHI_BINS-1:0] image;
-  logic [STRAIGHT_PATTERNS-1:0] straight_en;
+  logic [1:0][STATIONS-1:0][PHI_BINS-1:0] new_image;
+  logic [1:0][3:0][STRAIGHT_PATTERNS-1:0] straight_en;
   logic [1:0][PHI_BINS/2-1:0][3:0] item_rank;
+  logic [1:0][PHI_BINS/2-1:0] item_new;
   logic [1:0][PHI_BINS/2-1:0] item_odd;
   logic [1:0][PHI_BINS/2-1:0] item_lower;
   logic [1:0][PHI_BINS/2-1:0] item_level;
-  logic [1:0][2:0][3:0] best_rank;
+  logic [1:0][2:0][4:0] best_rank;
   logic [1:0][2:0][KEY_BITS-1:0] best_key;
   logic [TRACKS-1:0] slot_candidate;
+  logic [TRACKS-1:0] slot_new;
   logic [TRACKS-1:0][1:0] slot_zone;
   logic [TRACKS-1:0][STATIONS-1:0] slot_mask;
   logic [TRACKS-1:0][STATIONS-1:0] slot_choice;
@@ -90,7 +90,6 @@ module zone_path
   for (genvar e = 0; e < 2; e++) begin : g_line
     logic write_enable;
     logic [SEGMENTS-1:0] valid;
-    logic [SEGMENTS-1:0] is_new;
     logic [SEGMENTS-1:0][PHI_BITS-1:0] phi;
     logic [SEGMENTS-1:0][THETA_BITS-1:0] theta;
     logic [SEGMENTS-1:0][ZONES-1:0] zone;
@@ -113,14 +112,12 @@ module zone_path
     end
 
     always_ff @(posedge line_clk[e]) begin
-      is_new <= conv_new;
       phi <= conv_phi;
       theta <= conv_theta;
       zone <= conv_zone;
     end
 
     assign line_valid[e] = valid;
-    assign line_new[e] = is_new;
     assign line_phi[e] = phi;
     assign line_theta[e] = theta;
     assign line_zone[e] = zone;
@@ -145,7 +142,6 @@ module zone_path
   end
 
   always_ff @(posedge match_clk) begin
-    match_new <= line_new[entry[15]];
     match_phi <= line_phi[entry[15]];
     match_theta <= line_theta[entry[15]];
     match_zone <= line_zone[entry[15]];
@@ -157,7 +153,7 @@ module zone_path
     end
   end
 
-  // Hold the new flags, phi and theta for the differences and the track fields, edges 18 to 20
+  // Hold phi and theta for the differences and the track fields, edges 18 to 20
   assign crossing_enable = first[17] | !rst_n;
 
   clock_gate u_crossing_gate (
@@ -168,30 +164,33 @@ module zone_path
   );
 
   always_ff @(posedge crossing_clk) begin
-    crossing_new <= match_new;
     crossing_phi <= match_phi;
     crossing_theta <= match_theta;
   end
 
-  zone_image u_zone_image (
+  zone_image #(.ENABLE_BLOCKS(4)) u_zone_image (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .conv_first(conv_first),
     .image_first(first[13]),
     .conv_valid(conv_valid),
+    .conv_new(conv_new),
     .conv_phi(conv_phi),
     .conv_zone(conv_zone),
     .conv_straight_en(conv_straight_en),
     .image(image),
+    .new_image(new_image),
     .straight_en(straight_en)
   );
 
-  zone_match u_zone_match (
+  zone_match #(.ENABLE_BLOCKS(4)) u_zone_match (
     .clk(clk),
     .image(image),
+    .new_image(new_image),
     .straight_en(straight_en),
     .item_rank(item_rank),
+    .item_new(item_new),
     .item_odd(item_odd),
     .item_lower(item_lower),
     .item_level(item_level)
@@ -200,6 +199,7 @@ module zone_path
   zone_select u_zone_select (
     .clk(clk),
     .item_rank(item_rank),
+    .item_new(item_new),
     .item_odd(item_odd),
     .item_lower(item_lower),
     .item_level(item_level),
@@ -220,6 +220,7 @@ module zone_path
     .seg_zone(match_zone),
     .seg_bin(match_bin),
     .slot_candidate(slot_candidate),
+    .slot_new(slot_new),
     .slot_zone(slot_zone),
     .slot_mask(slot_mask),
     .slot_choice(slot_choice)
@@ -232,10 +233,10 @@ module zone_path
     .segment_first(first[18]),
     .slot_first(first[19]),
     .slot_candidate(slot_candidate),
+    .slot_new(slot_new),
     .slot_zone(slot_zone),
     .slot_mask(slot_mask),
     .slot_choice(slot_choice),
-    .segment_new(crossing_new),
     .segment_phi(crossing_phi),
     .segment_theta(crossing_theta),
     .pt_rd_en(pt_rd_en),
