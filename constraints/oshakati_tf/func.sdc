@@ -62,8 +62,9 @@ set_output_delay {*}$ctl_outside -max 22.0 $control_outputs
 set_output_delay {*}$ctl_outside -min 0.0 $control_outputs
 
 # Resets
-# Each reset is asynchronous and only its release is synchronized, so its path is bounded to one
-# period of the clock that it resets and its hold check is cut.
+# rst_n passes a two-flop synchronizer on both edges, and ctl_rst_n clears the control port at
+# once with only its release synchronized. Each is bounded to one period of the clock that it
+# resets, and its hold check is cut.
 set_max_delay 12.475 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 50.0 -ignore_clock_latency -from [get_ports ctl_rst_n]
