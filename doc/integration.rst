@@ -26,10 +26,14 @@ release      commit                  run              change
 2.0          ``d769085``             ``release_2_0``  new base layers of both levels with the
                                                       function of 1.2, fewer cells and less
                                                       power; new outlines and pin places
-2.1          see the README          ``release_2_1``  the top's layout again from its clock
+2.1          ``f9b5e59``             ``release_2_1``  the top's layout again from its clock
                                                       tree on, honouring the partition's port
                                                       budgets in all four places; shift-mode
                                                       budgets of 25 ns
+2.2          see the README          ``release_2_2``  every new muon sent once (see Tracks
+                                                      below); new layouts of both levels,
+                                                      smaller outlines; views with the levels'
+                                                      OCV in their checks
 ============ ======================= ================ =========================================
 
 Release 1.1 keeps the 1.0 outline, pins, pin order, clock tree and the place of every 1.0
@@ -60,6 +64,14 @@ every function-mode budget is unchanged. Release 2.0 itself is built from its ow
 tree's ``make signoff`` (``make release-2-0-layouts`` builds its layouts alone); it also needs a
 full clone.
 
+Release 2.2 changes the track finding of both levels, so that every new muon is sent once, and
+builds both levels again from synthesis. It keeps every port, register, reset value and cycle of
+latency of 2.1, and the pin order of every edge. Both outlines shrink with the partition's
+smaller netlist (Outline and pins below), so the chip's floorplan must take the new footprint and
+``clk`` position, and every view of 2.2 replaces that of 2.1. The Liberty views of both levels now
+keep each level's on-chip variation in their checks, so at the same layout they read tighter
+than those of 2.1, by 0.05 to 0.10 ns at ff and 0.15 to 0.25 ns at ss on the partition's inputs.
+
 Views
 -----
 
@@ -67,7 +79,7 @@ Views
 checkout, the partition's into ``build/release_1x/tree/build/seg_finder/abstract/`` and the
 top's into ``build/release_1x/tree/build/oshakati_tf/abstract_release_1_2/``. At the project's
 own root, ``make signoff`` and ``make views`` build the views of the layouts that the
-committed sources give (release 2.0 once it is signed off) into ``build/seg_finder/abstract/``
+committed sources give (release 2.2) into ``build/seg_finder/abstract/``
 and ``build/oshakati_tf/abstract/``.
 
 =============================== ============================================
@@ -91,10 +103,8 @@ file                            content
 The Liberty views carry no driving cell on the clock port, so their arcs start
 at the clock pin. Each corner's view is written with only that corner's cells
 loaded, because with several corners loaded the fast view would take the slow
-clock-to-output and hide hold misses at the top. In the release run
-``release_2_0_clean`` the partition's ``seg_first`` rises 2.970 ns after the
-clock at ss, 1.613 ns at tt and 1.072 ns at ff (smallest load and slew). The
-partition's views are the ones that the top was built and signed off with.
+clock-to-output and hide hold misses at the top. The partition's views are the
+ones that the top was built and signed off with.
 
 Each Liberty view is written with the derates of the level's own sign-off in
 force. Its checks (setup, hold, pulse width and minimum period) therefore keep
@@ -106,17 +116,17 @@ views' checks again in your constraints (``set_timing_derate -cell_check``).
 Outline and pins
 ----------------
 
-The block is 2,040.56 x 2,521.44 um in releases 2.0 and 2.1 (2,092.08 x 2,551.36 um in 1.0 to
-1.2).
-Each partition is 489.90 x 976.48 um (502.78 x 1,003.68 um), with its ``clk`` pin at the
-middle of its north edge, x = 244.95 um. Pins sit on the die edge.
+The block is 1,979.84 x 2,488.80 um in release 2.2 (2,040.56 x 2,521.44 um in 2.0 and 2.1,
+2,092.08 x 2,551.36 um in 1.0 to 1.2).
+Each partition is 474.72 x 946.56 um (489.90 x 976.48 um in 2.0 and 2.1), with its ``clk`` pin
+at the middle of its north edge, x = 237.59 um. Pins sit on the die edge.
 
 ======== ===================================================================
 edge     pins
 ======== ===================================================================
 south    ``hit_s1_*`` to ``hit_s4_*`` (1,540 pins, each under the
          partition pin that it feeds, on that pin's layer); ``clk`` on
-         met2 at x = 1,020.51 um (1,046.04 um in 1.0 to 1.2)
+         met2 at x = 990.15 um (1,020.51 um in 2.0 and 2.1)
 north    ``trk_data``, ``trk_valid`` and ``trk_first``, each track slot over
          its pT table
 west     ``ctl_*``, ``ctl_clk``, ``ctl_rst_n``, ``rst_n``, ``scan_en``,
@@ -146,20 +156,20 @@ figure                              ss_100C_1v60  tt_025C_1v80 ff_n40C_1v95
 =================================== ============= ============ ============
 target, mean arrival, proposed      5.0 ns
 window, proposed                    4.6 to 5.4 ns
-insertion, late, all clock pins     5.028 to      2.776 to     1.857 to
-                                    5.455 ns      2.988 ns     2.015 ns
-arrival midway early and late       4.789 to      2.644 to     1.769 to
-                                    5.195 ns      2.846 ns     1.919 ns
-skew across the block               0.406 ns      0.202 ns     0.150 ns
+insertion, late, all clock pins     5.180 to      2.828 to     1.882 to
+                                    5.556 ns      3.017 ns     2.025 ns
+arrival midway early and late       4.934 to      2.693 to     1.792 to
+                                    5.291 ns      2.873 ns     1.928 ns
+skew across the block               0.358 ns      0.180 ns     0.136 ns
 =================================== ============= ============ ============
 
 The specification caps insertion at 6.0 ns and skew at 0.7 ns. Skew is read
 between arrivals midway between early and late, so that the 5% derate does not
 count as skew. The port budgets below count from the mean clock arrival at the
-registers, which sign-off reads as 5.03 ns at ss for the 2.1 top (5.10 ns in 2.0). The figures
-are those of release 2.1 from the flat check on its layouts (run ``release_2_1``). The top's
-tree in 2.1 is built from clock buffers and inverters of sizes 2 to 16, so its edges keep their
-duty cycle for the SRAMs' half-cycle reads.
+registers, which sign-off reads as 5.165 ns at ss for the 2.2 top (5.03 ns in 2.1). The figures
+are those of release 2.2 from the flat check on its layouts (run ``release_2_2``). The top's
+tree is built from clock buffers and inverters of sizes 2 to 16, so its edges keep their duty
+cycle for the SRAMs' half-cycle reads.
 
 ``ctl_clk`` is asynchronous to ``clk`` and feeds only the control port's
 ``ctl_clk`` side. ``clk`` and ``ctl_clk`` are both 50 ns in shift mode.
@@ -183,9 +193,9 @@ ports               direction    max      min      counted from
 
 Inputs are driven by ``sky130_fd_sc_hd__buf_4`` and outputs load 20 fF in the
 constraints. The partition's own budgets are in the physical plan, each counted from that
-instance's mean clock arrival. In 2.1 the top honours each of them at every port of all four
-instances, in both modes and at ss, tt and ff, with a margin of +0.026 ns or more (run
-``release_2_1``). The partition's shift-mode budgets are 25 ns each way from 2.1 on, so a shift
+instance's mean clock arrival. The top honours each of them at every port of all four
+instances, in both modes and at ss, tt and ff, with a margin of +0.060 ns or more (run
+``release_2_2``). The partition's shift-mode budgets are 25 ns each way from 2.1 on, so a shift
 path from one of the block's scan ports to a partition is timed by the block's own 20 ns at the
 port and the partition's 25 ns at its pin.
 
@@ -199,18 +209,18 @@ straps join the partitions' met4 straps and the SRAMs' met4 rings.
 
 The static drop limit of 3% per rail is shared between the levels: 1% for the
 partition, 2% for the top. The partition's drop was measured with it fed only
-where the top's met5 straps cross its met4 pins (153 ``VDD`` and 144 ``VSS``
+where the top's met5 straps cross its met4 pins (128 ``VDD`` and 144 ``VSS``
 points, alike in all four places).
 
 ========== ============================= =========================== ==========
 rail       partition                     top                         sum
 ========== ============================= =========================== ==========
-VDD        0.026%                         0.221%                      0.247%
-VSS        0.035%                         0.223%                      0.258%
+VDD        0.024%                         0.221%                      0.245%
+VSS        0.030%                         0.204%                      0.234%
 ========== ============================= =========================== ==========
 
-The figures are those of release 2.1 (run ``release_2_1``). The worst drop of the top is 4.01 mV,
-by the pT table ``u_pt_ram1``, and that of the partition is at a hit delay cell by its south edge.
+The figures are those of release 2.2 (run ``release_2_2_record``). The worst drop of the top is
+3.98 mV, by the pT table ``u_pt_ram1``, and that of the partition is by its south edge.
 
 Each SRAM is taken at 6 mW, one read a cycle.
 
@@ -317,6 +327,20 @@ Release 2.1 reads ``REVISION`` 1 as well, and cannot be told from 2.0 by registe
 is that of 2.0, and only the top's clock tree and repair cells differ. The equivalence checker
 proves the routed top of 2.1 equal to that of 2.0 with every register paired (``make
 release-2-1-equivalence``), so no register, reset value, port or cycle of latency differs.
+
+Release 2.2 reads ``REVISION`` 1 as well, and cannot be told from 2.1 by register. No register,
+reset value, port or cycle of latency differs, but the tracks do (Tracks below).
+
+Tracks
+------
+
+Release 2.2 sends every new muon once, in the crossing in which its second station reaches the
+layer threshold (specification, New flag and Segment match). Releases 1.0 to 2.1 could send a
+muon whose layers or stations arrive over two or three crossings in each of them, could send one
+muon seen by two zones through different stations as two tracks that share a segment, and could
+lose a new track to the stretched copies of older muons. If your system counted on the repeats,
+for example by taking a track only when it came twice, it must take every valid track of 2.2 at
+once. A slot that holds a stretched copy is still sent as invalid, as before.
 
 SRAM figures
 ------------

@@ -645,3 +645,29 @@ of run ``release_2_1``, and the steps are in runs ``top_budget_1`` to ``top_budg
 
 The partition is 489.90 x 976.48 um with its ``clk`` pin at the middle of its north edge, and the
 top 2,040.56 x 2,521.44 um with ``clk`` on met2 at x = 1,020.51 um on the south edge, as in 2.0.
+
+Release 2.2
+-----------
+
+Release 2.2 changes the track finding of both levels (specification, New flag to Segment match)
+and builds both from synthesis with the flow of 2.1. The figures are those of run
+``release_2_2_record``, and the steps are in ``runs/build_2_2.rst``.
+
+* The partition keeps one held bit a key in place of the previous crossing's counts and
+  synthesizes to 17,346 cells against 18,728. Its outline, sized from the netlist at 50%, is now
+  474.72 x 946.56 um, and the top's, sized from four partitions, 1,979.84 x 2,488.80 um.
+* The top's new image, the window logic of the new flags and the shared-segment merge take its
+  synthesis from 27,917 to 37,907 cells. Two changes keep the track finding inside the cycle:
+  the straightness enables are copied for each zone and block of 20 keys, since one register
+  drove every key through 4.2 ns of buffers, and the slot order counts the candidates ahead of
+  each only up to three, with a tree of pairs in place of an adder.
+* The six partition settings registers (``pattern_en``, ``min_layers``) are moved after global
+  placement over the middle of the partition row, 4 um above its north edge. Placement, which
+  does not see the budgets, put them by the control port 850 um away, and the control inputs of
+  the far partitions then missed their 2.2 ns budget by up to 0.195 ns.
+* Setup at ss is +1.588 ns at the top and +2.030 ns in the partition, hold +0.080 and +0.108 ns.
+  Every port budget is honoured, the least margin being +0.060 ns on the hits' minimum.
+  Insertion is 5.180 to 5.556 ns at ss and skew 0.358 ns. Global routing leaves 1 gcell edge
+  over the adjusted capacity, with free tracks.
+* Power is 94.707 mW for the top with its partitions and SRAMs (94.462 mW in 2.1), and 5.476 mW
+  for one partition (5.728 mW). The static drop is 0.221% at the top and 0.030% in the partition.

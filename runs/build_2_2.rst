@@ -72,8 +72,8 @@ control   input  min  0.15    0.255   ``u_seg2``        ff      +0.105
 
 Flat timing of top_2_3 gives +1.586 ns setup and +0.080 ns hold in function mode (+3.405 and
 +0.178 ns at tt), and +10.548 and +0.080 ns in shift mode. Insertion is 5.180 to 5.556 ns at ss
-and skew 0.358, 0.180 and 0.136 ns at ss, tt and ff. Global routing ends with 4 gcell edges over
-the capacity that the layer adjustments leave, each with free tracks, and the routed ECO leaves
+and skew 0.358, 0.180 and 0.136 ns at ss, tt and ff. Global routing ends with 1 gcell edge over
+the capacity that the layer adjustments leave, with free tracks, and the routed ECO leaves
 no DRC marker. Scan shift through 72 chains, reset and insertion pass.
 
 What is left: the hit pins' minimum, at +0.060 ns, has the least margin of any budget. The
