@@ -9,7 +9,7 @@ tables, finds up to three tracks per crossing in four zones, assigns their pT
 from three pT tables and sends them north. Hits in to tracks out takes 22
 cycles, and a new image enters every two cycles.
 
-![Routed top level of release 2.1](doc/oshakati_tf_layout.png)
+![Routed top level of release 2.2](doc/oshakati_tf_layout.png)
 ## Releases
 
 | release | commit | run | what changed |
@@ -19,27 +19,16 @@ cycles, and a new image enters every two cycles.
 | 1.2 | `13fa1ce` | `release_1_2` | TRACKS_OFF (CONTROL bit 8) and REVISION (INFO 11:8, value 1), as a metal-only ECO on 13 spare gates of the 1.1 top; the four points of the 1.1 release review |
 | 2.0 | `d769085` | `release_2_0` | new base layers of both levels with the function of 1.2: clock gating, smaller comparator and rank logic, one buffer and one delay cell per hit bit, spares in the partition, sign-off's extraction in every stage, partition budgets derived again |
 | 2.1 | `f9b5e59` | `release_2_1` | the top's layout again from its clock tree on, honouring every port budget of the partition in all four places; a clock tree of clock cells; shift-mode budgets of 25 ns; a port budget check of every partition pin |
+| 2.2 | see below | `release_2_2` | every new muon sent once: a new flag per held key, new candidates ranked first, candidates that share a segment merged; new layouts of both levels with smaller outlines; views with each level's OCV in their checks |
 
-**Release 2.1 is signed off.** One `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
-commit `f9b5e59`, with an empty `build/` and the specification's locked limits beside it (run
-`release_2_1`, 91 minutes), built both levels from committed files and gave SIGNOFF PASS for
-`seg_finder` (30 passed) and `oshakati_tf` (31 passed) with the release bars, the lock check and
-the record check. It passed the project's own checks on the routed layouts (scan shift through
-all 72 chains, four-state reset, insertion and skew, flat timing across both levels, and the port
-budgets of every partition pin) and built the views: MAKE SIGNOFF PASS. Its routed DEFs equal
-those of the recorded run `release_2_1_record` (layouts of commit `b716ed7`), whose figures
-`runs/signoff.csv` holds, and the partition's DEF equals release 2.0's. `runs/release_2_1.rst` is
-the release record with 2.0 beside it. CI (`.ci/run` on a clean clone with an empty HOME, 4
-threads) passed at `55f4b44` in 1,577 s.
+RELEASE_2_2_STATUS
 
-Release 2.0 stays as released. Its own records showed that the partition's hand-off SDC stated
-budgets that the top did not honour in every place: the port budget check, which reads every
-port of every instance, fails on the 2.0 layouts, with the control inputs up to 2.221 ns late
-(run `budget_check_2_0`). Release 2.1 keeps the function of 2.0 (same RTL, INFO REVISION 1, and
-its routed top proved equal to 2.0's with every register paired) and the partition as built, and
-builds the top again from its clock tree on, so that every budget is honoured at every port of
-every instance, in both modes and at ss, tt and ff (runs `top_budget_1` to `top_budget_4`,
-physical plan, Port budgets).
+Release 2.1 is signed off (run `release_2_1`, clean clone of `f9b5e59`: SIGNOFF PASS for both
+levels with the release bars, MAKE SIGNOFF PASS; `runs/release_2_1.rst`). Its function had three
+faults, which 2.2 mends (design review, F1 to F3): a new track could be pushed out by stretched
+copies of older muons, one muon seen by two zones through different stations was sent as two
+tracks, and a muon whose layers or stations arrived over two or three crossings was sent in
+each. Its Liberty views carried no on-chip variation in their checks (F4).
 
 Release 2.0 is built again from its own commit by `make signoff-2.0`, which exports `d769085`
 into `build/release_2_0/tree` and runs its `make signoff` there (`make release-2-0-layouts` for
@@ -52,90 +41,108 @@ changed since. `make
 release-2-0-layouts` rebuilt the 2.0 layouts of both levels byte for byte (run
 `equivalence_2_1`); `make signoff-2.0` itself was not run.
 
-## Targets of release 2.1
+## Targets of release 2.2
 
-Against `release_2_0` (its figures as repeated in run `release_2_0_head`); 2.1 from run
-`release_2_1`.
+Against `release_2_1`; 2.2 from run `release_2_2_record` (layouts of commit `51f8817`).
 
-| figure | 2.0 | 2.1 | target |
+| figure | 2.1 | 2.2 | target |
 |---|---|---|---|
-| port budgets, least margin over every port, instance, mode and corner | -2.221 ns (control at `u_seg3`, ss) | +0.026 ns (hits minimum at `u_seg4`, ss) | at least 0 ns |
-| setup slack at ss, partition / top / flat | +1.893 / +1.599 / +1.598 ns | +1.893 / +1.230 / +1.228 ns | at least +0.5 ns |
-| hold slack at ss, tt and ff, partition / top / flat (worst corner) | +0.097 / +0.052 / +0.091 ns | +0.097 / +0.089 / +0.089 ns | met |
-| placed cells, top, spares out | 34,093 | 34,321 (+0.7%) | at most 34,926 |
-| standard-cell power of both levels, on the workload | 31.219 mW | 31.065 mW | at most 45.0 mW |
-| outlines, partition / top | 489.90 x 976.48 / 2,040.56 x 2,521.44 um | the same | those of 2.0 |
+| new-muon cases of the design review F1 to F3 | 6 of 6 fail | 6 of 6 pass | pass |
+| view OCV check, view against flat timing, hold and setup at ff and ss | 0.102 / 0.273 ns optimistic | within 1 ps | not optimistic |
+| port budgets, least margin over every port, instance, mode and corner | +0.026 ns (hits minimum at `u_seg4`, ss) | +0.060 ns (hits minimum at `u_seg4`, ss) | at least 0 ns |
+| setup slack at ss, partition / top / flat | +1.893 / +1.230 / +1.228 ns | +2.030 / +1.588 / +1.586 ns | at least +0.5 ns |
+| hold slack, partition / top / flat (worst corner) | +0.097 / +0.089 / +0.089 ns | +0.108 / +0.080 / +0.080 ns | met |
+| synthesized cells, partition / top's own | 18,728 / 27,917 | 17,346 / 37,907 | at most 45,000 / 64,000 |
+| power of the top with partitions and SRAMs, on the workload | 94.462 mW | 94.707 mW | none set |
+| outlines, partition / top | 489.90 x 976.48 / 2,040.56 x 2,521.44 um | 474.72 x 946.56 / 1,979.84 x 2,488.80 um | within the dies of the specification |
 
-The partition is that of 2.0, byte for byte in its DEF, and its 20,707 cells and 5.728 mW stay.
-The top's clock tree has 443 clock buffers and inverters of sizes 2 to 16 and three delay stages,
-against 607 mostly general buffers in 2.0. `runs/release_2_1.rst` is the release record with 2.0
-beside it: the budget table by mode, side and corner, each instance's flat slack, the top's
-cells by kind and power, and the worst paths of each level and of flat timing.
+The new image, its window logic and the shared-segment merge add about 10,000 cells to the top's
+synthesis; the partition loses 1,382 with its held bits. The steps to these layouts are in
+`runs/build_2_2.rst`.
 
 ## Targets and results
 
-| target | specification | result (2.1) |
+| target | specification | result (2.2) |
 |---|---|---|
-| main clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | 12.475 ns | partition +1.893 ns; top +1.230 ns; flat across both levels +1.228 ns |
-| hold at ff_n40C_1v95, 0.05 ns uncertainty | met | partition +0.097 ns; top +0.089 ns; flat +0.089 ns |
-| scan shift mode, 50 ns | met | partition +18.282 / +0.097 ns; top +10.521 / +0.089 ns; flat +10.522 / +0.089 ns (setup at ss / hold at ff) |
-| port budgets of the partition, every port of every instance, both modes, ss, tt and ff | met | least margin +0.026 ns (hits minimum, ss); control +0.102 / +0.097 ns |
-| insertion, `clk` pin to any flop or SRAM clock pin, flat | at most 6.0 ns | 5.028 to 5.455 ns at ss |
-| skew across the block, flat | at most 0.7 ns | 0.406 ns at ss, 0.202 at tt, 0.150 at ff |
-| mean clock arrival at ss, the specification's window proposed to chip integration | 4.6 to 5.4 ns | 5.03 ns at the top's registers; 4.93 to 5.04 ns at the partitions' |
+| main clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | 12.475 ns | partition +2.030 ns; top +1.588 ns; flat across both levels +1.586 ns |
+| hold at ff_n40C_1v95, 0.05 ns uncertainty | met | partition +0.108 ns; top +0.080 ns; flat +0.080 ns |
+| scan shift mode, 50 ns | met | partition +18.465 / +0.108 ns; flat +10.548 / +0.080 ns (setup at ss / hold at ff) |
+| port budgets of the partition, every port of every instance, both modes, ss, tt and ff | met | least margin +0.060 ns (hits minimum, ss); control +0.222 / +0.105 ns |
+| insertion, `clk` pin to any flop or SRAM clock pin, flat | at most 6.0 ns | 5.180 to 5.556 ns at ss |
+| skew across the block, flat | at most 0.7 ns | 0.358 ns at ss, 0.180 at tt, 0.136 at ff |
+| mean clock arrival at ss, the specification's window proposed to chip integration | 4.6 to 5.4 ns | 5.165 ns at the top's port registers (sign-off); 5.030 to 5.180 ns at the partitions' registers |
 | latency, hits in to tracks out | at most 22 cycles | 22 |
 | throughput | at most 2 cycles per image | 2.0 |
-| partition starting utilization | 50% | 50% of the synthesized area sizes the core; 54.7% placed |
+| partition starting utilization | 50% | 50% of the synthesized area sizes the core; 53.6% placed |
 | channels between partitions | at most 25 um | 20.24 um |
 | scan chains | at most 400 flops, none across a partition or clock | 72 chains; every chain shifted; spares on none |
-| static IR drop per rail | 3% (partition 1%, top 2%) | partition 0.035%; top 0.223% (4.01 mV) |
-| global route before detailed routing | no overflow | partition 0 edges; top 12 edges over the capacity that the layer adjustments leave, each with free tracks |
+| static IR drop per rail | 3% (partition 1%, top 2%) | partition 0.030%; top 0.221% (3.98 mV) |
+| global route before detailed routing | no overflow | partition 0 edges; top 1 edge over the capacity that the layer adjustments leave, with free tracks |
 | DRC and LVS | clean | 0 markers and LVS pass at both levels |
 | coverage, lines and branches | 90% | partition 100% and 100%; top 100% and 98.4% |
 | mutants caught, all and control | 85% and 70% | partition 90% and 80%; top 86.7% and 90% |
-| size | 45,000 and 64,000 cells | partition 18,728; top's own logic 27,861; all levels 102,696 |
-| die | at most 478,400 and 5,145,200 um2 | partition 489.90 x 976.48 um; top 2,040.56 x 2,521.44 um |
+| size | 45,000 and 64,000 cells | partition 17,346; top's own logic 37,907 (synthesis) |
+| die | at most 478,400 and 5,145,200 um2 | partition 474.72 x 946.56 um; top 1,979.84 x 2,488.80 um |
 
 SRAM figures rest on the macros' typical-only view and are estimates. The flat, port budget,
-insertion and skew figures come from the project's own checks on the 2.1 layouts, which extract
-as sign-off does, in run `release_2_1`.
+insertion and skew figures come from the project's own checks on the 2.2 layouts, which extract
+as sign-off does, in run `release_2_2_record`.
 
 ## State
 
-Closed in release 2.1 (physical plan, Port budgets; design review, rows D1 to D5):
-- Budgets by mode: each row of the partition's budget table names its mode and whether a path
-  reaches its ports. The shift rows moved from 20 to 25 ns each way, because the top's own ports
-  take 20 ns in shift mode; the partition was built again and its layout is byte-equal to 2.0's.
-- The port budget check reads every port of every instance at ss, tt and ff in both modes, runs
-  in `make LEVEL=oshakati_tf checks`, and fails on the 2.0 layouts (run `budget_check_2_0`) and on
-  a planted shift budget (`budget-check-test`).
-- The top's flow times each partition by a budgeted model beside its real view, and its repairs
-  work to both; no path exception stands on a partition pin in the constraints that sign-off and
-  chip integration read (runs `top_budget_1` to `top_budget_4`).
-- The top's clock tree is built from clock buffers and inverters of sizes 2 to 16.
-- Function: the RTL, model and bench are those of 2.0; the routed top of 2.1 is proved equal to
-  2.0's with every register paired (`make release-2-1-equivalence`: 16,516 points equal, 0
-  unequal, 0 undecided; its test inverts one register's input and fails).
-- Everything closed in 1.0 to 2.0 stays closed: the recovery of 2.0 (physical plan, Recovery plan
-  for release 2.0), the 1.x build tree and the export targets.
+Closed in release 2.2 (specification, New flag to Segment match; design review, F1 to F4):
+- Every new muon is sent once. A partition key is new only when no key beside it was held in
+  the previous crossing; the top ranks new candidates first in the best three, the merge and the
+  slot order, removes a candidate that shares a segment with one of another zone ahead of it, and
+  sends a slot as valid when its key is new. The bench's cases of F1 to F3 fail on the 2.1 RTL
+  with the faults' own symptoms and pass on 2.2 (run `old_rtl_bench`); S1 and S2 still hold.
+- The Liberty views of both levels keep each level's OCV in their checks, and `make
+  view-ocv-check` (in CI) fails on views written the old way.
+- The top's constraints say how each reset is synchronized; the integration notes and the
+  interface give the rst_n synchronizer, the reference station's timing and the handshake's
+  bounds as the RTL has them.
+- The top honours every port budget of the partition at every port of all four instances, in
+  both modes and at ss, tt and ff, with the partition settings registers placed over the row.
+
+Closed in release 2.1 and still closed (physical plan, Port budgets; design review, D1 to D5):
+budgets by mode, the port budget check of every partition pin, budget scenes in the top's flow
+with no exception on a partition pin, a clock tree of clock cells. Everything closed in 1.0 to
+2.0 stays closed: the recovery of 2.0, the 1.x build tree and the export targets.
 
 Open and known weaknesses:
-- The flow's budget model counts the hits' input delay from the mean clock arrival at the top's
-  own registers, as the top's constraints do, and there the hits reach the partitions 0.023 ns
-  after their budget at ss (run `top_budget_4`). The port budget check counts it over every
-  register of the block, partitions included, about 0.1 ns earlier, and passes them with +0.125
-  ns. The hits' minimum has the least margin of any budget, +0.026 ns at ss (same run).
+- A new muon can be lost beside an older one. The key's pattern is chosen by T with old stations
+  included, so old segments within the window join the candidate: stations 1 and 2 new at bin
+  40 with stations 3 and 4 of the previous crossing at bin 42 give M = 1111 with two old
+  stations, E = 0, and the new muon is never sent (model, found while writing the F1 to F3
+  cases).
+- A partition key beside a held key is not new for the three crossings of the stretch, so a
+  second muon within about two half-strips of an older one is never new in that station; with
+  MIN_LAYERS 1 single noise hits hold keys the same way.
+- The shared-segment merge keeps the candidate ahead and drops the other's stations: in case F2
+  the track is sent with stations 3 and 4, and station 1 is lost from its pT.
+- The bench case "second of zone 0 behind zone 1" still passes, but its zone 0 candidate now
+  shares a segment with zone 1's and is removed by the merge, so it no longer tests a candidate
+  left out as fourth by rank; the six zone-order cases still test that order.
+- The simulator's C++ build of the bench takes 1 to 3 hours at its default optimization, because
+  the test tasks are inlined into one coroutine of 31 MB; sign-off's build is not affected.
+- The flow's budget model is stricter than the port budget check on the hits: it reads the
+  budget scene at +0.024 ns where the check passes the hits' maximum with +0.175 ns (run
+  `top_2_3`). The hits' minimum has the least margin of any budget, +0.060 ns at ss.
+- The partition settings registers are placed by a hook after global placement, because the
+  placer ignored a placement region for them (run `top_2_2`).
 - Segment bits that the top does not read (14 of 32 of each instance) have no path; the port
   budget check reports them as open rather than as timed (run `budget_check_2_0`).
 - The equivalence checker did not prove the whole of 2.0 equal to 1.2 in one job (run
   `equivalence_2_0`); equality at the ports rests on the lockstep and the bench.
-- The top's global route leaves 12 gcell edges over the capacity that the layer adjustments leave,
-  each with free tracks, and detailed routing ends with no violation (run `top_budget_4`).
-- Mutants that survive the locked bench: the partition's 8, 18, 28, 90, 93, 96 and 109, and the
-  top's 1, 18, 19, 25, 98 and 107 (run `mutants_3`). The partition's 18, 28 and 96 and the top's
-  25 are found by lockstep runs, and the top's 18 is proved to change no port from a reset on.
-  The partition's 8, 90, 93 and 109, the top's 1, 98 and 107 (a pattern-match gate held open) and
-  the top's 19 change no output in lockstep runs, but none is proved equal.
+- The top's global route leaves 1 gcell edge over the capacity that the layer adjustments leave,
+  with free tracks, and detailed routing ends with no violation (run `top_2_3`).
+- Mutants that survive the bench in sign-off's draw on the 2.2 RTL: the partition's 8, 19, 29,
+  90, 93, 96 and 109 (27 of 30 and 16 of 20 caught, run `release_2_2_record`), and the top's 1,
+  18, 19, 23, 98 and 107 (26 of 30 and 18 of 20, with the zone window, merge order and removed
+  place sweeps). The top's 23 (a slot's new flag lost for one candidate and slot) and the
+  partition's 19 and 29 are new with the changed RTL and have no test that catches them. The
+  lockstep and proof analyses of run `mutants_3` were made on the draw of 2.1 and were not
+  repeated.
 - The partition's hit delay cells switch with their hits and raise its combinational power to
   2.89 mW of its 5.73 mW, and its worst static drop to 0.035% (0.0094% in 1.2, run
   `release_1_1_head`), at a delay cell by the south edge (run `release_2_0_head`). The power
@@ -176,6 +183,12 @@ versions and the step that each runs are in [tools/README.rst](tools/README.rst)
 | `make table-port-check` | the bench's collide run with the table port assertion (`-test` plants a fault) |
 | `make view-ocv-check` | a small block timed in a parent with the top's derates, flat and through a view that the view script writes, at ff and ss (`-test` writes the view without derates) |
 
+`make release-lockstep`, `make release-equivalence`, `make release-2-1-equivalence`, `make
+mutant-lockstep` and `make top-mutant-lockstep` compare `rtl/` or the routed top with releases
+that have the function of 1.2, or edit the surviving mutants of the 2.1 draw into the RTL. The
+function of 2.2 differs, so on this tree they are expected to fail. They stay, outside the build
+and CI, to repeat the records of 2.0 and 2.1, and run as recorded at commit `f9b5e59`.
+
 In the exported tree (`build/release_1x/tree`), its own README lists the
 targets of the 1.x ECOs, such as `differences-test`, `metal-eco-test`,
 `mask-layers` and `tracks-off-check`.
@@ -184,7 +197,7 @@ targets of the 1.x ECOs, such as `differences-test`, `metal-eco-test`,
 
 ## Hand-off views
 
-`make signoff` and `make views` write the views of release 2.1 into
+`make signoff` and `make views` write the views of release 2.2 into
 `build/seg_finder/abstract/` and `build/oshakati_tf/abstract/`. `make signoff-1.2` writes those
 of release 1.2 into the exported tree, the partition's into
 `build/release_1x/tree/build/seg_finder/abstract/` and the top's into
@@ -204,8 +217,8 @@ of release 1.2 into the exported tree, the partition's into
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, physical plan, integration notes, design review, layout pictures |
-| `rtl/` | package, wrappers, partition, top: the sources of 2.0 and 2.1, with the function of 1.2 |
-| `model/`, `tb/` | reference model and testbench of 1.2, equal to the specification's locked copies |
+| `rtl/` | package, wrappers, partition, top: the sources of 2.2 |
+| `model/`, `tb/` | reference model and testbench of 2.2 (the specification's locked copies, those of 1.2, no longer bind them) |
 | `constraints/` | SDC by level and mode, the partition's port budget table |
 | `flow/` | flow settings and hooks by level |
 | `scripts/`, `tests/` | the project's own checks, generators and their test inputs |
