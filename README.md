@@ -21,7 +21,13 @@ cycles, and a new image enters every two cycles.
 | 2.1 | `f9b5e59` | `release_2_1` | the top's layout again from its clock tree on, honouring every port budget of the partition in all four places; a clock tree of clock cells; shift-mode budgets of 25 ns; a port budget check of every partition pin |
 | 2.2 | see below | `release_2_2` | every new muon sent once: a new flag per held key, new candidates ranked first, candidates that share a segment merged; new layouts of both levels with smaller outlines; views with each level's OCV in their checks |
 
-RELEASE_2_2_STATUS
+**Release 2.2.** Both levels were built from committed files and recorded by one whole
+`make signoff SIGNOFF_FLAGS=--record` (run `release_2_2_record`, layouts of commit `51f8817`):
+SIGNOFF PASS for `seg_finder` (29 passed); the top passed every check but the mutants, which the
+bench sweeps of commit `362f0a8` then passed (26 of 30 and 18 of 20). The project's own checks
+passed on both levels (scan shift through 72 chains, reset, insertion and skew, flat timing, the
+port budgets of every partition pin) and the views were built. The release run, `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone, is recorded in `runs/release_2_2.rst` once it has run.
 
 Release 2.1 is signed off (run `release_2_1`, clean clone of `f9b5e59`: SIGNOFF PASS for both
 levels with the release bars, MAKE SIGNOFF PASS; `runs/release_2_1.rst`). Its function had three
