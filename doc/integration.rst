@@ -30,7 +30,7 @@ release      commit                  run              change
                                                       tree on, honouring the partition's port
                                                       budgets in all four places; shift-mode
                                                       budgets of 25 ns
-2.2          see the README          ``release_2_2``  every new muon sent once (see Tracks
+2.2          ``e27c863``             ``release_2_2``  every new muon sent once (see Tracks
                                                       below); new layouts of both levels,
                                                       smaller outlines; views with the levels'
                                                       OCV in their checks

@@ -92,3 +92,4 @@ top_2_1,oshakati_tf,6_final,+0.038,0.00,+0.086,-,0,-,c0335b5
 top_2_2,oshakati_tf,6_final,+0.478,0.00,+0.051,-,0,-,c0335b5
 top_2_3,oshakati_tf,6_final,+1.586,0.00,+0.080,1,0,380013,51f8817
 release_2_2_record,both,signoff,+1.588,0.00,+0.080,-,0,380013,51f8817
+release_2_2,both,signoff,+1.588,0.00,+0.080,-,0,380013,e27c863

@@ -19,15 +19,18 @@ cycles, and a new image enters every two cycles.
 | 1.2 | `13fa1ce` | `release_1_2` | TRACKS_OFF (CONTROL bit 8) and REVISION (INFO 11:8, value 1), as a metal-only ECO on 13 spare gates of the 1.1 top; the four points of the 1.1 release review |
 | 2.0 | `d769085` | `release_2_0` | new base layers of both levels with the function of 1.2: clock gating, smaller comparator and rank logic, one buffer and one delay cell per hit bit, spares in the partition, sign-off's extraction in every stage, partition budgets derived again |
 | 2.1 | `f9b5e59` | `release_2_1` | the top's layout again from its clock tree on, honouring every port budget of the partition in all four places; a clock tree of clock cells; shift-mode budgets of 25 ns; a port budget check of every partition pin |
-| 2.2 | see below | `release_2_2` | every new muon sent once: a new flag per held key, new candidates ranked first, candidates that share a segment merged; new layouts of both levels with smaller outlines; views with each level's OCV in their checks |
+| 2.2 | `e27c863` | `release_2_2` | every new muon sent once: a new flag per held key, new candidates ranked first, candidates that share a segment merged; new layouts of both levels with smaller outlines; views with each level's OCV in their checks |
 
-**Release 2.2.** Both levels were built from committed files and recorded by one whole
-`make signoff SIGNOFF_FLAGS=--record` (run `release_2_2_record`, layouts of commit `51f8817`):
-SIGNOFF PASS for `seg_finder` (29 passed); the top passed every check but the mutants, which the
-bench sweeps of commit `362f0a8` then passed (26 of 30 and 18 of 20). The project's own checks
-passed on both levels (scan shift through 72 chains, reset, insertion and skew, flat timing, the
-port budgets of every partition pin) and the views were built. The release run, `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone, is recorded in `runs/release_2_2.rst` once it has run.
+**Release 2.2 is signed off.** One `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
+commit `e27c863`, with an empty `build/` and the specification's locked limits beside it (run
+`release_2_2`, 50 minutes), built both levels from committed files and gave SIGNOFF PASS for
+`seg_finder` (30 passed) and `oshakati_tf` (31 passed) with the release bars, the lock check and
+the record check. It passed the project's own checks on the routed layouts (scan shift through
+all 72 chains, four-state reset, insertion and skew, flat timing across both levels, and the port
+budgets of every partition pin) and built the views: MAKE SIGNOFF PASS. Its routed DEFs equal
+those of the recorded run `release_2_2_record` (layouts of commit `51f8817`), whose figures
+`runs/signoff.csv` holds. `runs/release_2_2.rst` is the release record and `runs/build_2_2.rst`
+the record of the builds. CI had not yet run on these commits when this was written.
 
 Release 2.1 is signed off (run `release_2_1`, clean clone of `f9b5e59`: SIGNOFF PASS for both
 levels with the release bars, MAKE SIGNOFF PASS; `runs/release_2_1.rst`). Its function had three
@@ -145,10 +148,13 @@ Open and known weaknesses:
 - Mutants that survive the bench in sign-off's draw on the 2.2 RTL: the partition's 8, 19, 29,
   90, 93, 96 and 109 (27 of 30 and 16 of 20 caught, run `release_2_2_record`), and the top's 1,
   18, 19, 23, 98 and 107 (26 of 30 and 18 of 20, with the zone window, merge order and removed
-  place sweeps). The top's 23 (a slot's new flag lost for one candidate and slot) and the
-  partition's 19 and 29 are new with the changed RTL and have no test that catches them. The
-  lockstep and proof analyses of run `mutants_3` were made on the draw of 2.1 and were not
-  repeated.
+  place sweeps). The top's 23 loses the new flag only where the second candidate of zone 0
+  reaches slot 0, which by reasoning cannot happen (whatever removes zone 0's first is kept and
+  ahead of its second), but sign-off could not prove it. The partition's 19 and 29 are new with
+  the changed RTL and have no test that catches them. The merge-order sweep reaches 27 of the 54
+  pairs of a candidate behind one of a higher zone, so a redraw of mutant 2 onto another pair can
+  survive. The lockstep and proof analyses of run `mutants_3` were made on the draw of 2.1 and
+  were not repeated.
 - The partition's hit delay cells switch with their hits and raise its combinational power to
   2.89 mW of its 5.73 mW, and its worst static drop to 0.035% (0.0094% in 1.2, run
   `release_1_1_head`), at a delay cell by the south edge (run `release_2_0_head`). The power
