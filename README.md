@@ -43,8 +43,8 @@ Release 2.0 is built again from its own commit by `make signoff-2.0`, which expo
 into `build/release_2_0/tree` and runs its `make signoff` there (`make release-2-0-layouts` for
 its layouts alone). Releases 1.0 to 1.2 are rebuilt from their build tree, commit `7c993f2`,
 which `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` export into
-`build/release_1x/tree`. **These targets need a full clone.** `make signoff-1.2` was not run from the clone of
-`release_2_1`; the 1.x targets last passed in the clone of `release_2_0_head` (runs
+`build/release_1x/tree`. **These targets need a full clone.** `make signoff-1.2` was not run from the clones of
+`release_2_1` and `release_2_2`; the 1.x targets last passed in the clone of `release_2_0_head` (runs
 `release_1_2_head`, `release_1_1_head` and `release_1_head`), and the export they run has not
 changed since. `make
 release-2-0-layouts` rebuilt the 2.0 layouts of both levels byte for byte (run
