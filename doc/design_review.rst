@@ -737,3 +737,50 @@ Release 2.2 carries the fixes into both levels.
      - The views are written with the level's sign-off derates in force;
        their delay arcs stay nominal.
      - ``make view-ocv-check`` and its ``-test``.
+
+Faults found in release 2.2
+---------------------------
+
+Three faults in the function of release 2.2 were found by working cases through the specification
+and were seen on the RTL. Each comes from the rule that took a candidate with two old stations as
+a muon already sent. Release 2.3 carries the fix into the top. The cases use the coordinate words
+of the bench's zone-boundary cases: word a gives phi bin a and zone min(3, a/20) alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F5
+     - A muon at key 40 sends station 2 in crossing n, and station 3 at key
+       39 in n+1, where its first four layers rank equally at keys 39 and
+       40. The two stations lie in zones 2 and 1 alone, so no track is made.
+       In n+2 zone 2 finds all four stations, two of them old, so E = 0 and
+       the muon is never sent.
+     - high
+     - The top remembers which segments the sent tracks took. A slot is
+       valid when its track takes a new segment, at most one spent segment
+       and two that are not spent, so old segments that never made a track
+       still count.
+     - Bench: ``test=cases``, muon near a zone boundary not sent.
+   * - F6
+     - A muon at key 60 is sent in crossing n from zone 2 (stations 1 and 3
+       at bin 59). In n+1 station 3 moves to bin 60, in zone 3 alone, and
+       station 4 arrives there, so zone 3 has one old and one new station,
+       E = 1, and the muon is sent again.
+     - high
+     - Station 3's segment lies within one bin of the sent segment of n, so
+       it is spent and the track has only one station that is not.
+     - Bench: muon near a zone boundary sent twice.
+   * - F7
+     - Muon M, on stations 2 and 3, finds no slot in crossing n+1 behind
+       three other new muons. In n+2 its stations 1 and 4 arrive, its two
+       old stations give E = 0, and M is never sent.
+     - high
+     - No sent track took M's old segments, so they are not spent and M's
+       slot is valid in n+2.
+     - Bench: muon left out by full slots.

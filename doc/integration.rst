@@ -328,19 +328,28 @@ is that of 2.0, and only the top's clock tree and repair cells differ. The equiv
 proves the routed top of 2.1 equal to that of 2.0 with every register paired (``make
 release-2-1-equivalence``), so no register, reset value, port or cycle of latency differs.
 
-Release 2.2 reads ``REVISION`` 1 as well, and cannot be told from 2.1 by register. No register,
-reset value, port or cycle of latency differs, but the tracks do (Tracks below).
+Releases 2.2 and 2.3 read ``REVISION`` 1 as well, and cannot be told from 2.1 or from each other
+by register. No register, reset value, port or cycle of latency differs, but the tracks do (Tracks
+below).
 
 Tracks
 ------
 
-Release 2.2 sends every new muon once, in the crossing in which its second station reaches the
-layer threshold (specification, New flag and Segment match). Releases 1.0 to 2.1 could send a
+Release 2.3 sends a muon once, in the first crossing in which one of its candidates takes a new
+segment and finds a slot (specification, New flag, Segment match and Sent tracks). The top
+remembers which segments the tracks of the previous crossing took, so a muon whose first stations
+came alone or found no free slot is still sent, and one whose segment crosses into a neighbouring
+zone as its layers arrive is not sent again. A new muon whose candidate also takes two stretched
+stations of an older muon that was sent is not sent. The specification lists this case and the
+others that the rules leave, under Sent tracks.
+
+Release 2.2 could lose a muon whose first stations came alone or found no slot, and could send a
+muon twice when one of its segments crossed a zone boundary. Releases 1.0 to 2.1 could send a
 muon whose layers or stations arrive over two or three crossings in each of them, could send one
 muon seen by two zones through different stations as two tracks that share a segment, and could
 lose a new track to the stretched copies of older muons. If your system counted on the repeats,
-for example by taking a track only when it came twice, it must take every valid track of 2.2 at
-once. A slot that holds a stretched copy is still sent as invalid, as before.
+for example by taking a track only when it came twice, it must take every valid track at once. A
+slot that holds a stretched copy is still sent as invalid, as before.
 
 SRAM figures
 ------------

@@ -11,7 +11,7 @@ transverse momentum (pT) and sends them north. The main clock ``clk`` runs at
 specified in the interface document (:doc:`interface`), the floorplan, clock
 and power in the physical plan (:doc:`physical_plan`).
 
-This document defines the function of release 2.2 exactly enough to build the
+This document defines the function of release 2.3 exactly enough to build the
 reference model from it. Every rule below is one that the testbench checks.
 
 Parameters
@@ -109,7 +109,8 @@ and k+1 was held in the previous accepted crossing (keys beyond the edges, and
 every key after a reset, were not held). A muon is therefore new in the first
 crossing in which it reaches L layers in this station, however its layers
 spread over crossings, and its stretched copies and the later rises of its
-count are not new. The flag does not suppress a segment. It orders the
+count are not new. A segment within one key of a key that another muon held is
+not new either. The flag does not suppress a segment. It orders the
 selection below and tells the top which segments are new.
 
 Selection
@@ -214,13 +215,16 @@ T(z, k). With no pattern enabled, or Q = 0, T(z, k) = 0. A key is a candidate
 when Q is at least 2.
 
 A station of M is new at the key when any bin from k - w(S, n) to k + w(S, n)
-of its new image row is set, and old otherwise. The key is new, E(z, k) = 1,
-when at least one station of M is new and at most one is old. A track needs
-two stations, so a candidate with two old stations could already be formed
-from the stretched copies of an earlier crossing and is not new, while a
-station that completes one crossing after the other stations of its muon
-still makes a new candidate. The selection rank of the key is
-U(z, k) = 16 E(z, k) + T(z, k).
+of its new image row is set, and old otherwise. The key is fresh, F(z, k) = 1,
+when at least one station of M is new. It is new, E(z, k) = 1, when it is
+fresh and at most one station of M is old. The selection rank of the key is
+U(z, k) = 16 (E(z, k) + F(z, k)) + T(z, k).
+
+A new key is most likely a muon that has not been sent. A fresh key with two
+old stations can be a muon whose first stations came alone, or the later
+stations of a muon already sent, so it ranks between new keys and the
+stretched copies of older muons. Whether a slot is sent is decided at the
+slot, from the segments that earlier tracks took (Sent tracks).
 
 Zone ghost cancellation
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -243,7 +247,7 @@ Best three and merge
 
 Each zone keeps its three surviving candidates of highest selection rank U,
 lower key first among equal ranks. A new candidate therefore takes precedence
-over stretched copies of older muons, as in the station partition.
+over a fresh one, and a fresh one over stretched copies of older muons.
 
 Of the twelve, candidate c is removed by a candidate d of another zone that is
 ahead of it, with a higher U, or an equal U and a lower zone number, when
@@ -271,11 +275,45 @@ same crossing as the candidate.
 
 The track's station mask holds the matched stations, and the segment taken
 for a station is its matched segment. The track's phi and theta are those of
-the matched segment of the first station in the order 2, 3, 1, 4. A slot is
-sent as valid only when it holds a candidate whose key is new (E = 1). A muon
-is thereby sent once, in the crossing in which its second station reaches the
-layer threshold, and its stretched copies and later rises of its counts are
-not sent again.
+the matched segment of the first station in the order 2, 3, 1, 4.
+
+Sent tracks
+~~~~~~~~~~~
+
+The top remembers which segments the tracks that it sent have taken. A segment
+of a crossing is spent when it is not new and its phi bin differs by at most
+one from the phi bin of a sent segment of the same station in the previous
+captured crossing. A segment is sent when it is spent or when a valid track of
+its own crossing takes it. A reset of ``clk`` leaves no segment sent. A track
+that ``TRACKS_OFF`` withholds counts as sent.
+
+A slot is sent as valid when it holds a candidate and, of the stations of its
+track, at least one takes a new segment, at most one takes a spent segment and
+at least two take segments that are not spent. Two spent stations were already
+part of one sent track, so the candidate is taken as the later stations of
+that muon. One spent station can be shared with a neighbouring muon, so two
+other stations still make a track. Only the previous crossing decides, so the
+slots of one crossing do not depend on each other.
+
+A muon is thereby sent once, in the first crossing in which one of its
+candidates takes a new segment and finds a slot, and its stretched copies and
+the later rises of its counts are not sent again. These cases are left:
+
+* A new muon whose candidate also takes two spent stations of an older muon is
+  not sent. Its inputs are those of one muon whose two stations arrive a
+  crossing late.
+* A candidate that finds no slot, or that the merge removes, is sent in a later
+  crossing only when one of its stations is new there.
+* A muon whose track was sent from one zone is sent again from a neighbouring
+  zone when, in a later crossing, that zone finds two of its stations that the
+  sent track did not take, one of them new.
+* A station whose segment the partition does not send in one crossing (two
+  other segments rank higher) is no longer spent when its segment returns.
+* A muon all of whose new segments lie within one key of keys that another
+  muon held (New flag) has no new segment, and is not sent.
+* A station whose marker stops repeats its last segments with their new
+  flags, and a new segment is never spent, so a track that takes such a
+  station can be sent again.
 
 pT assignment
 ~~~~~~~~~~~~~
@@ -353,8 +391,9 @@ crossing's tracks (edge 22), all three slots of that load are sent empty:
 ``trk_first`` is sent as for any other load. The top reads ``TRACKS_OFF`` at
 the load and does not copy it at edge 9 like the station mask, so one
 load uses one value for all three slots. Capture, coordinate conversion, track
-finding and the pT table reads go on as usual, and the first load after
-``TRACKS_OFF`` returns to 0 sends its tracks.
+finding and the pT table reads go on as usual, a withheld track's segments
+count as sent (Sent tracks), and the first load after ``TRACKS_OFF`` returns to
+0 sends its tracks.
 
 ``TRACKS_OFF`` is a settings register of the ``clk`` domain. It is written
 together with the other fields of ``CONTROL`` by every write of that register,
@@ -421,8 +460,8 @@ Reset
 
 Resets, their minimum lengths and their effect on the control port are given
 in the interface document. A reset of the ``clk`` domain clears the hit
-history, the stretched image, the previous counts and every valid bit, so the
-first crossing after a reset sees only its own hits.
+history, the stretched image, the held keys, the sent segments and every valid
+bit, so the first crossing after a reset sees only its own hits.
 
 Changes
 -------
@@ -438,6 +477,10 @@ release change
         held; the top ranks new candidates first, removes a candidate
         that shares a segment with one of another zone ahead of it, and
         sends a slot as valid when its key is new
+2.3     the top ranks fresh candidates between new ones and stretched
+        copies, and sends a slot as valid when its track takes a new
+        segment, at most one segment spent by the tracks sent in the
+        previous crossing, and two segments that are not spent
 ======= =============================================================
 
 At shift 4, D5 steps by 16 phi units and saturates at 240 units (7.5 bins).

@@ -9,12 +9,13 @@ module pt_assign
   input  logic segment_first,
   input  logic slot_first,
   input  logic [TRACKS-1:0] slot_candidate,
-  input  logic [TRACKS-1:0] slot_new,
   input  logic [TRACKS-1:0][1:0] slot_zone,
   input  logic [TRACKS-1:0][STATIONS-1:0] slot_mask,
   input  logic [TRACKS-1:0][STATIONS-1:0] slot_choice,
   input  logic [2*STATIONS-1:0][PHI_BITS-1:0] segment_phi,
   input  logic [2*STATIONS-1:0][THETA_BITS-1:0] segment_theta,
+  input  logic [2*STATIONS-1:0] segment_new,
+  input  logic [2*STATIONS-1:0][1:0] segment_near,
   output logic [TRACKS-1:0] pt_rd_en,
   output logic [TRACKS-1:0][9:0] pt_rd_addr,
   output logic [TRACKS-1:0] track_valid,
@@ -73,6 +74,9 @@ module pt_assign
   logic difference_enable;
   logic difference_clk;
 
+  logic [2*STATIONS-1:0] sent;
+  logic [2*STATIONS-1:0] spent;
+  logic [2*STATIONS-1:0] next_sent;
   logic [TRACKS-1:0] next_valid;
   logic [TRACKS-1:0][9:0] next_addr;
   logic [TRACKS-1:0][PHI_BITS-1:0] next_phi;
@@ -173,8 +177,43 @@ module pt_assign
     end
   end
 
-  // Send a slot only when its candidate is new
-  assign next_valid = slot_candidate & slot_new;
+  // Find the segments spent by the tracks of the previous crossing
+  always_comb begin
+    for (int i = 0; i < 2 * STATIONS; i++) begin
+      spent[i] = 1'b0;
+      for (int j = 0; j < 2; j++) begin
+        spent[i] = spent[i] | (segment_near[i][j] & sent[2*(i/2)+j]);
+      end
+    end
+  end
+
+  // Send a slot whose track takes a new segment, at most one spent one and two others
+  always_comb begin
+    for (int t = 0; t < TRACKS; t++) begin
+      logic [STATIONS-1:0] taken_new;
+      logic [STATIONS-1:0] taken_spent;
+      logic [STATIONS-1:0] taken_other;
+      for (int n = 0; n < STATIONS; n++) begin
+        taken_new[n] = slot_mask[t][n] & segment_new[2*n + int'(slot_choice[t][n])];
+        taken_spent[n] = slot_mask[t][n] & spent[2*n + int'(slot_choice[t][n])];
+        taken_other[n] = slot_mask[t][n] & !spent[2*n + int'(slot_choice[t][n])];
+      end
+      next_valid[t] = slot_candidate[t] && |taken_new && $countones(taken_spent) <= 1
+                      && $countones(taken_other) >= 2;
+    end
+  end
+
+  // Mark the segments that this crossing's valid tracks take, besides the spent ones
+  always_comb begin
+    next_sent = spent;
+    for (int t = 0; t < TRACKS; t++) begin
+      for (int n = 0; n < STATIONS; n++) begin
+        if (next_valid[t] && slot_mask[t][n]) begin
+          next_sent[2*n + int'(slot_choice[t][n])] = 1'b1;
+        end
+      end
+    end
+  end
 
   // Read a table only for a slot that holds a candidate
   always_ff @(posedge clk) begin
@@ -199,9 +238,11 @@ module pt_assign
     if (!rst_n) begin
       pt_rd_addr <= '0;
       track_valid <= '0;
+      sent <= '0;
     end else begin
       pt_rd_addr <= next_addr;
       track_valid <= next_valid;
+      sent <= next_sent;
     end
   end
 

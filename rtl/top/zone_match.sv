@@ -12,6 +12,7 @@ module zone_match
   input  logic [1:0][ENABLE_BLOCKS-1:0][STRAIGHT_PATTERNS-1:0] straight_en,
   output logic [1:0][PHI_BINS/2-1:0][3:0] item_rank,
   output logic [1:0][PHI_BINS/2-1:0] item_new,
+  output logic [1:0][PHI_BINS/2-1:0] item_fresh,
   output logic [1:0][PHI_BINS/2-1:0] item_odd,
   output logic [1:0][PHI_BINS/2-1:0] item_lower,
   output logic [1:0][PHI_BINS/2-1:0] item_level
@@ -62,10 +63,12 @@ module zone_match
 
   logic [1:0][PHI_BINS-1:0][3:0] rank;
   logic [1:0][PHI_BINS-1:0] key_new;
+  logic [1:0][PHI_BINS-1:0] key_fresh;
   logic [1:0][PHI_BINS:0] rising;
   logic [1:0][PHI_BINS:0] level_step;
   logic [1:0][ITEMS-1:0][3:0] next_rank;
   logic [1:0][ITEMS-1:0] next_new;
+  logic [1:0][ITEMS-1:0] next_fresh;
   logic [1:0][ITEMS-1:0] next_odd;
   logic [1:0][ITEMS-1:0] next_lower;
   logic [1:0][ITEMS-1:0] next_level;
@@ -154,8 +157,8 @@ module zone_match
 
       assign rank[z][k] = count[2] ? {level, order} : 4'd0;
 
-      // Mark the stations that a new segment holds under the chosen pattern. A key is new with a
-      // new station and at most one old one, since two old stations already made a track earlier.
+      // Mark the stations that a new segment holds under the chosen pattern. A key is fresh with a
+      // new station, and new when at most one station is old besides.
       always_comb begin
         logic [STATIONS:1] old_count;
         for (int n = 0; n < STATIONS; n++) begin
@@ -168,6 +171,7 @@ module zone_match
           old[n] = hit[n] && !fresh[n];
         end
         old_count = ones(old);
+        key_fresh[z][k] = |fresh;
         key_new[z][k] = |fresh && !old_count[2];
       end
     end
@@ -201,12 +205,14 @@ module zone_match
         if (rising[z][2*p+1]) begin
           next_rank[z][p] = rank[z][2*p+1];
           next_new[z][p] = key_new[z][2*p+1];
+          next_fresh[z][p] = key_fresh[z][2*p+1];
           next_odd[z][p] = 1'b1;
           next_lower[z][p] = falls_odd;
           next_level[z][p] = level_odd;
         end else begin
           next_rank[z][p] = rising[z][2*p] ? rank[z][2*p] : 4'd0;
           next_new[z][p] = rising[z][2*p] && key_new[z][2*p];
+          next_fresh[z][p] = rising[z][2*p] && key_fresh[z][2*p];
           next_odd[z][p] = 1'b0;
           next_lower[z][p] = falls_even || (level_even && falls_odd);
           next_level[z][p] = level_even && level_odd;
@@ -218,6 +224,7 @@ module zone_match
   always_ff @(posedge clk) begin
     item_rank <= next_rank;
     item_new <= next_new;
+    item_fresh <= next_fresh;
     item_odd <= next_odd;
     item_lower <= next_lower;
     item_level <= next_level;

@@ -9,13 +9,12 @@ module zone_merge
   input  logic lower_pair,
   input  logic upper_pair,
   input  logic alive_first,
-  input  logic [1:0][2:0][4:0] best_rank,
+  input  logic [1:0][2:0][5:0] best_rank,
   input  logic [1:0][2:0][KEY_BITS-1:0] best_key,
   input  logic [2*STATIONS-1:0] seg_valid,
   input  logic [2*STATIONS-1:0][ZONES-1:0] seg_zone,
   input  logic [2*STATIONS-1:0][PHI_BITS-BIN_SHIFT-1:0] seg_bin,
   output logic [TRACKS-1:0] slot_candidate,
-  output logic [TRACKS-1:0] slot_new,
   output logic [TRACKS-1:0][1:0] slot_zone,
   output logic [TRACKS-1:0][STATIONS-1:0] slot_mask,
   output logic [TRACKS-1:0][STATIONS-1:0] slot_choice
@@ -66,14 +65,14 @@ module zone_merge
     zone_pair = lower * (2 * ZONES - lower - 1) / 2 + upper - lower - 1;
   endfunction
 
-  logic [PAIR-1:0][4:0] rank;
+  logic [PAIR-1:0][5:0] rank;
   logic [PAIR-1:0][KEY_BITS-1:0] key;
   logic [PAIR-1:0][STATIONS-1:0] mask;
   logic [PAIR-1:0][STATIONS-1:0] choice;
 
   logic held_enable;
   logic held_clk;
-  logic [PAIR-1:0][4:0] held_rank;
+  logic [PAIR-1:0][5:0] held_rank;
   logic [PAIR-1:0][KEY_BITS-1:0] held_key;
   logic [PAIR-1:0][STATIONS-1:0] held_mask;
   logic [PAIR-1:0][STATIONS-1:0] held_choice;
@@ -83,14 +82,13 @@ module zone_merge
   logic slot_enable;
   logic slot_clk;
 
-  logic [ALL-1:0][4:0] all_rank;
+  logic [ALL-1:0][5:0] all_rank;
   logic [ALL-1:0][KEY_BITS-1:0] all_key;
   logic [ALL-1:0] next_alive;
   logic [ZONE_PAIRS-1:0][KEEP-1:0][KEEP-1:0] next_at_least;
 
   logic [ALL-1:0] alive;
   logic [ALL-1:0] present;
-  logic [ALL-1:0] alive_new;
   logic [ALL-1:0][STATIONS-1:0] alive_mask;
   logic [ALL-1:0][STATIONS-1:0] alive_choice;
   logic [ZONE_PAIRS-1:0][KEEP-1:0][KEEP-1:0] at_least;
@@ -99,7 +97,6 @@ module zone_merge
   logic [ALL-1:0][ALL-1:0] ahead;
   logic [ALL-1:0][2:0] place;
   logic [TRACKS-1:0] next_candidate;
-  logic [TRACKS-1:0] next_new;
   logic [TRACKS-1:0][1:0] next_zone;
   logic [TRACKS-1:0][STATIONS-1:0] next_mask;
   logic [TRACKS-1:0][STATIONS-1:0] next_choice;
@@ -201,11 +198,11 @@ module zone_merge
         end else begin
           beats = 1'b0;
         end
-        if (all_rank[d] != 5'd0 && near && beats) begin
+        if (all_rank[d] != 6'd0 && near && beats) begin
           removed = 1'b1;
         end
       end
-      next_alive[c] = all_rank[c] != 5'd0 && !removed;
+      next_alive[c] = all_rank[c] != 6'd0 && !removed;
     end
   end
 
@@ -227,15 +224,12 @@ module zone_merge
     end else begin
       alive <= next_alive;
       for (int c = 0; c < ALL; c++) begin
-        present[c] <= all_rank[c] != 5'd0;
+        present[c] <= all_rank[c] != 6'd0;
       end
     end
   end
 
   always_ff @(posedge alive_clk) begin
-    for (int c = 0; c < ALL; c++) begin
-      alive_new[c] <= all_rank[c][4];
-    end
     alive_mask <= {mask, held_mask};
     alive_choice <= {choice, held_choice};
     at_least <= next_at_least;
@@ -285,14 +279,12 @@ module zone_merge
   always_comb begin
     for (int p = 0; p < TRACKS; p++) begin
       next_candidate[p] = 1'b0;
-      next_new[p] = 1'b0;
       next_zone[p] = '0;
       next_mask[p] = '0;
       next_choice[p] = '0;
       for (int c = 0; c < ALL; c++) begin
         if (kept[c] && place[c] == 3'((1 << p) - 1)) begin
           next_candidate[p] = 1'b1;
-          next_new[p] = next_new[p] | alive_new[c];
           next_zone[p] = next_zone[p] | 2'(c / KEEP);
           next_mask[p] = next_mask[p] | alive_mask[c];
           next_choice[p] = next_choice[p] | alive_choice[c];
@@ -320,7 +312,6 @@ module zone_merge
   end
 
   always_ff @(posedge slot_clk) begin
-    slot_new <= next_new;
     slot_zone <= next_zone;
     slot_mask <= next_mask;
     slot_choice <= next_choice;

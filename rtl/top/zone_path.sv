@@ -36,6 +36,8 @@ module zone_path
   logic [1:0][SEGMENTS-1:0][PHI_BITS-1:0] line_phi;
   logic [1:0][SEGMENTS-1:0][THETA_BITS-1:0] line_theta;
   logic [1:0][SEGMENTS-1:0][ZONES-1:0] line_zone;
+  logic [1:0][SEGMENTS-1:0] line_new;
+  logic [SEGMENTS-1:0][1:0] next_near;
 
   logic match_enable;
   logic match_clk;
@@ -44,24 +46,28 @@ module zone_path
   logic [SEGMENTS-1:0][THETA_BITS-1:0] match_theta;
   logic [SEGMENTS-1:0][ZONES-1:0] match_zone;
   logic [SEGMENTS-1:0][BIN_BITS-1:0] match_bin;
+  logic [SEGMENTS-1:0] match_new;
+  logic [SEGMENTS-1:0][1:0] match_near;
 
   logic crossing_enable;
   logic crossing_clk;
   logic [SEGMENTS-1:0][PHI_BITS-1:0] crossing_phi;
   logic [SEGMENTS-1:0][THETA_BITS-1:0] crossing_theta;
+  logic [SEGMENTS-1:0] crossing_new;
+  logic [SEGMENTS-1:0][1:0] crossing_near;
 
   logic [1:0][STATIONS-1:0][PHI_BINS-1:0] image;
   logic [1:0][STATIONS-1:0][PHI_BINS-1:0] new_image;
   logic [1:0][3:0][STRAIGHT_PATTERNS-1:0] straight_en;
   logic [1:0][PHI_BINS/2-1:0][3:0] item_rank;
   logic [1:0][PHI_BINS/2-1:0] item_new;
+  logic [1:0][PHI_BINS/2-1:0] item_fresh;
   logic [1:0][PHI_BINS/2-1:0] item_odd;
   logic [1:0][PHI_BINS/2-1:0] item_lower;
   logic [1:0][PHI_BINS/2-1:0] item_level;
-  logic [1:0][2:0][4:0] best_rank;
+  logic [1:0][2:0][5:0] best_rank;
   logic [1:0][2:0][KEY_BITS-1:0] best_key;
   logic [TRACKS-1:0] slot_candidate;
-  logic [TRACKS-1:0] slot_new;
   logic [TRACKS-1:0][1:0] slot_zone;
   logic [TRACKS-1:0][STATIONS-1:0] slot_mask;
   logic [TRACKS-1:0][STATIONS-1:0] slot_choice;
@@ -93,6 +99,7 @@ module zone_path
     logic [SEGMENTS-1:0][PHI_BITS-1:0] phi;
     logic [SEGMENTS-1:0][THETA_BITS-1:0] theta;
     logic [SEGMENTS-1:0][ZONES-1:0] zone;
+    logic [SEGMENTS-1:0] is_new;
 
     assign write_enable = (conv_first && write_entry == 1'(e)) || !rst_n;
 
@@ -115,12 +122,14 @@ module zone_path
       phi <= conv_phi;
       theta <= conv_theta;
       zone <= conv_zone;
+      is_new <= conv_new;
     end
 
     assign line_valid[e] = valid;
     assign line_phi[e] = phi;
     assign line_theta[e] = theta;
     assign line_zone[e] = zone;
+    assign line_new[e] = is_new;
   end
 
   // Hold the crossing for the segment match of both zone pairs, edges 16 to 18
@@ -141,10 +150,25 @@ module zone_path
     end
   end
 
+  // Mark each old segment within one bin of a segment of the previous crossing, which the match
+  // register still holds, bit j for segment j of the same station
+  always_comb begin
+    for (int i = 0; i < SEGMENTS; i++) begin
+      for (int j = 0; j < 2; j++) begin
+        logic [BIN_BITS:0] apart;
+        apart = {1'b0, line_phi[entry[15]][i][PHI_BITS-1:BIN_SHIFT]} - {1'b0, match_bin[2*(i/2)+j]};
+        next_near[i][j] = line_valid[entry[15]][i] && !line_new[entry[15]][i] && match_valid[2*(i/2)+j]
+                          && (apart == '0 || apart == 1 || apart == '1);
+      end
+    end
+  end
+
   always_ff @(posedge match_clk) begin
     match_phi <= line_phi[entry[15]];
     match_theta <= line_theta[entry[15]];
     match_zone <= line_zone[entry[15]];
+    match_new <= line_new[entry[15]];
+    match_near <= next_near;
   end
 
   always_comb begin
@@ -166,6 +190,8 @@ module zone_path
   always_ff @(posedge crossing_clk) begin
     crossing_phi <= match_phi;
     crossing_theta <= match_theta;
+    crossing_new <= match_new;
+    crossing_near <= match_near;
   end
 
   zone_image #(.ENABLE_BLOCKS(4)) u_zone_image (
@@ -191,6 +217,7 @@ module zone_path
     .straight_en(straight_en),
     .item_rank(item_rank),
     .item_new(item_new),
+    .item_fresh(item_fresh),
     .item_odd(item_odd),
     .item_lower(item_lower),
     .item_level(item_level)
@@ -200,6 +227,7 @@ module zone_path
     .clk(clk),
     .item_rank(item_rank),
     .item_new(item_new),
+    .item_fresh(item_fresh),
     .item_odd(item_odd),
     .item_lower(item_lower),
     .item_level(item_level),
@@ -220,7 +248,6 @@ module zone_path
     .seg_zone(match_zone),
     .seg_bin(match_bin),
     .slot_candidate(slot_candidate),
-    .slot_new(slot_new),
     .slot_zone(slot_zone),
     .slot_mask(slot_mask),
     .slot_choice(slot_choice)
@@ -233,12 +260,13 @@ module zone_path
     .segment_first(first[18]),
     .slot_first(first[19]),
     .slot_candidate(slot_candidate),
-    .slot_new(slot_new),
     .slot_zone(slot_zone),
     .slot_mask(slot_mask),
     .slot_choice(slot_choice),
     .segment_phi(crossing_phi),
     .segment_theta(crossing_theta),
+    .segment_new(crossing_new),
+    .segment_near(crossing_near),
     .pt_rd_en(pt_rd_en),
     .pt_rd_addr(pt_rd_addr),
     .track_valid(track_valid),

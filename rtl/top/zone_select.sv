@@ -6,10 +6,11 @@ module zone_select
   input  logic clk,
   input  logic [1:0][PHI_BINS/2-1:0][3:0] item_rank,
   input  logic [1:0][PHI_BINS/2-1:0] item_new,
+  input  logic [1:0][PHI_BINS/2-1:0] item_fresh,
   input  logic [1:0][PHI_BINS/2-1:0] item_odd,
   input  logic [1:0][PHI_BINS/2-1:0] item_lower,
   input  logic [1:0][PHI_BINS/2-1:0] item_level,
-  output logic [1:0][2:0][4:0] best_rank,
+  output logic [1:0][2:0][5:0] best_rank,
   output logic [1:0][2:0][KEY_BITS-1:0] best_key
 );
 
@@ -20,12 +21,12 @@ module zone_select
   localparam int GROUPS = PHI_BINS / 2 / GROUP;
   localparam int OFFSET_BITS = $clog2(2 * GROUP);
 
-  logic [1:0][ITEMS-1:0][4:0] kept_rank;
-  logic [1:0][GROUPS-1:0][KEEP-1:0][4:0] next_group_rank;
+  logic [1:0][ITEMS-1:0][5:0] kept_rank;
+  logic [1:0][GROUPS-1:0][KEEP-1:0][5:0] next_group_rank;
   logic [1:0][GROUPS-1:0][KEEP-1:0][OFFSET_BITS-1:0] next_group_offset;
-  logic [1:0][GROUPS-1:0][KEEP-1:0][4:0] group_rank;
+  logic [1:0][GROUPS-1:0][KEEP-1:0][5:0] group_rank;
   logic [1:0][GROUPS-1:0][KEEP-1:0][OFFSET_BITS-1:0] group_offset;
-  logic [1:0][KEEP-1:0][4:0] next_best_rank;
+  logic [1:0][KEEP-1:0][5:0] next_best_rank;
   logic [1:0][KEEP-1:0][KEY_BITS-1:0] next_best_key;
 
   // Cancel items whose run of equal ranks ends higher
@@ -53,15 +54,16 @@ module zone_select
       for (int p = 0; p < ITEMS; p++) begin
         logic next_ends_lower;
         next_ends_lower = (p + 1 < ITEMS) ? ends_lower[ITEMS-2-p] : 1'b0;
-        kept_rank[z][p] = (item_lower[z][p] || (item_level[z][p] && next_ends_lower)) ? {item_new[z][p], item_rank[z][p]} : 5'd0;
+        kept_rank[z][p] = (item_lower[z][p] || (item_level[z][p] && next_ends_lower)) ? {item_new[z][p], item_fresh[z][p], item_rank[z][p]} : 6'd0;
       end
     end
   end
 
-  // Place each item of a group by the items ahead of it, new first, then by rank, then lower key
+  // Place each item of a group by the items ahead of it, new first, then fresh, then by rank, then
+  // lower key
   for (genvar z = 0; z < 2; z++) begin : g_zone
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
-      logic [GROUP-1:0][4:0] rank;
+      logic [GROUP-1:0][5:0] rank;
       logic [GROUP-1:0][OFFSET_BITS-1:0] offset;
       logic [GROUP-1:0][GROUP-1:0] ahead;
       logic [GROUP-1:0][3:0] place;
