@@ -30,10 +30,13 @@ release      commit                  run              change
                                                       tree on, honouring the partition's port
                                                       budgets in all four places; shift-mode
                                                       budgets of 25 ns
-2.2          ``e27c863``             ``release_2_2``  every new muon sent once (see Tracks
-                                                      below); new layouts of both levels,
-                                                      smaller outlines; views with the levels'
-                                                      OCV in their checks
+2.2          ``e27c863``             ``release_2_2``  new flags and merge of shared segments
+                                                      (see Tracks below); new layouts of both
+                                                      levels, smaller outlines; views with the
+                                                      levels' OCV in their checks
+2.3          see the README          ``release_2_3``  tracks valid by the segments that sent
+                                                      tracks took (see Tracks below); new
+                                                      layout of the top; partition of 2.2
 ============ ======================= ================ =========================================
 
 Release 1.1 keeps the 1.0 outline, pins, pin order, clock tree and the place of every 1.0
@@ -64,13 +67,20 @@ every function-mode budget is unchanged. Release 2.0 itself is built from its ow
 tree's ``make signoff`` (``make release-2-0-layouts`` builds its layouts alone); it also needs a
 full clone.
 
-Release 2.2 changes the track finding of both levels, so that every new muon is sent once, and
-builds both levels again from synthesis. It keeps every port, register, reset value and cycle of
-latency of 2.1, and the pin order of every edge. Both outlines shrink with the partition's
+Release 2.2 changes the track finding of both levels (a new flag per held key, new candidates
+ranked first, candidates that share a segment merged) and builds both levels again from
+synthesis. It keeps every port, register, reset value and cycle of latency of 2.1, and the pin
+order of every edge. Both outlines shrink with the partition's
 smaller netlist (Outline and pins below), so the chip's floorplan must take the new footprint and
 ``clk`` position, and every view of 2.2 replaces that of 2.1. The Liberty views of both levels now
 keep each level's on-chip variation in their checks, so at the same layout they read tighter
 than those of 2.1, by 0.05 to 0.10 ns at ff and 0.15 to 0.25 ns at ss on the partition's inputs.
+
+Release 2.3 changes the top's track finding alone (Tracks below) and builds the top again from
+synthesis. The partition is that of 2.2 byte for byte: its layout, LEF, GDS, netlist and timing
+views. The top keeps the outline, pins, floorplan and every port, register, reset value and cycle
+of latency of 2.2, so its LEF keeps the same pins and obstructions, while its GDS, netlist,
+Liberty and SPEF replace those of 2.2.
 
 Views
 -----

@@ -671,3 +671,25 @@ and builds both from synthesis with the flow of 2.1. The figures are those of ru
   over the adjusted capacity, with free tracks.
 * Power is 94.707 mW for the top with its partitions and SRAMs (94.462 mW in 2.1), and 5.476 mW
   for one partition (5.728 mW). The static drop is 0.221% at the top and 0.030% in the partition.
+
+Release 2.3
+-----------
+
+Release 2.3 changes the top's track finding (specification, Straightness patterns and Sent
+tracks) and builds the top again from synthesis with the flow of 2.2. The partition is that of
+2.2. The figures are those of run ``release_2_3_record``, and the steps are in
+``runs/build_2_3.rst``.
+
+* The top compares each old segment's phi bin with those of the previous crossing at edge 16,
+  where the match register still holds them, and carries only the new flags and the match bits
+  to the pT stage. A comparison by key in the coordinate stage had to carry the keys and their
+  match bits through both delay-line entries, and the top's 11 ``clk`` chains would have held
+  408 flops each, over the limit of 400.
+* The fresh flag widens the rank of the items, the group lists and the merge by one bit. The
+  top synthesizes to 39,205 cells against 37,907, and its ``clk`` chains hold 4,389 flops, the
+  longest 399.
+* Setup at ss is +1.420 ns at the top, hold +0.088 ns in function mode and +0.058 ns in shift
+  mode. Every port budget is honoured, the least margin being +0.059 ns on the hits' minimum.
+  Insertion is 5.027 to 5.393 ns at ss and skew 0.348 ns. Global routing leaves 54 gcell edges
+  over the adjusted capacity, each with free tracks.
+* Power is 95.521 mW for the top with its partitions and SRAMs, and the static drop 0.221%.

@@ -93,3 +93,7 @@ top_2_2,oshakati_tf,6_final,+0.478,0.00,+0.051,-,0,-,c0335b5
 top_2_3,oshakati_tf,6_final,+1.586,0.00,+0.080,1,0,380013,51f8817
 release_2_2_record,both,signoff,+1.588,0.00,+0.080,-,0,380013,51f8817
 release_2_2,both,signoff,+1.588,0.00,+0.080,-,0,380013,e27c863
+top_23_keys,oshakati_tf,3_place,-,-,-,-,-,-,-
+top_23_bins,oshakati_tf,6_final,+1.291,0.00,+0.088,4,0,-,-
+top_23_rank,oshakati_tf,6_final,+1.421,0.00,+0.088,54,0,-,17e2b9c
+release_2_3_record,both,signoff,+1.420,0.00,+0.058,54,0,399573,2bcd3cb

@@ -9,7 +9,7 @@ tables, finds up to three tracks per crossing in four zones, assigns their pT
 from three pT tables and sends them north. Hits in to tracks out takes 22
 cycles, and a new image enters every two cycles.
 
-![Routed top level of release 2.2](doc/oshakati_tf_layout.png)
+![Routed top level of release 2.3](doc/oshakati_tf_layout.png)
 ## Releases
 
 | release | commit | run | what changed |
@@ -19,18 +19,24 @@ cycles, and a new image enters every two cycles.
 | 1.2 | `13fa1ce` | `release_1_2` | TRACKS_OFF (CONTROL bit 8) and REVISION (INFO 11:8, value 1), as a metal-only ECO on 13 spare gates of the 1.1 top; the four points of the 1.1 release review |
 | 2.0 | `d769085` | `release_2_0` | new base layers of both levels with the function of 1.2: clock gating, smaller comparator and rank logic, one buffer and one delay cell per hit bit, spares in the partition, sign-off's extraction in every stage, partition budgets derived again |
 | 2.1 | `f9b5e59` | `release_2_1` | the top's layout again from its clock tree on, honouring every port budget of the partition in all four places; a clock tree of clock cells; shift-mode budgets of 25 ns; a port budget check of every partition pin |
-| 2.2 | `e27c863` | `release_2_2` | every new muon sent once: a new flag per held key, new candidates ranked first, candidates that share a segment merged; new layouts of both levels with smaller outlines; views with each level's OCV in their checks |
+| 2.2 | `e27c863` | `release_2_2` | a new flag per held key, new candidates ranked first, candidates that share a segment merged; new layouts of both levels with smaller outlines; views with each level's OCV in their checks |
+| 2.3 | not released | `release_2_3_record` | slots valid by the segments that the tracks of the previous crossing took, fresh candidates ranked between new ones and stretched copies; new layout of the top, partition of 2.2 |
+
+**Release 2.3 is not signed off.** Its recorded run (`make signoff SIGNOFF_FLAGS=--record` at
+commit `2bcd3cb`, run `release_2_3_record`, 57 minutes) gave SIGNOFF PASS for `seg_finder`
+(29 passed) and SIGNOFF FAIL for `oshakati_tf` on one check alone: the bench caught 25 of the
+top's 30 mutants, below the specification's 85%, because two mutants of the new image's windows
+now change only the rank of a candidate and no longer its validity (State below). Every other
+check of the top passed (29), as did the project's own checks on both routed layouts and the
+views. `runs/build_2_3.rst` records the builds and the record run.
 
 **Release 2.2 is signed off.** One `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
-commit `e27c863`, with an empty `build/` and the specification's locked limits beside it (run
-`release_2_2`, 50 minutes), built both levels from committed files and gave SIGNOFF PASS for
-`seg_finder` (30 passed) and `oshakati_tf` (31 passed) with the release bars, the lock check and
-the record check. It passed the project's own checks on the routed layouts (scan shift through
-all 72 chains, four-state reset, insertion and skew, flat timing across both levels, and the port
-budgets of every partition pin) and built the views: MAKE SIGNOFF PASS. Its routed DEFs equal
-those of the recorded run `release_2_2_record` (layouts of commit `51f8817`), whose figures
-`runs/signoff.csv` holds. `runs/release_2_2.rst` is the release record and `runs/build_2_2.rst`
-the record of the builds. CI had not yet run on these commits when this was written.
+commit `e27c863` (run `release_2_2`, 50 minutes) gave SIGNOFF PASS for `seg_finder` (30 passed)
+and `oshakati_tf` (31 passed) with the release bars, the lock check and the record check, passed
+the project's own checks and built the views (`runs/release_2_2.rst`). Its function had three
+faults, which 2.3 mends in the top (design review, F5 to F7): a muon whose first stations came
+alone, or that found no free slot, was never sent, and one whose segment crossed a zone boundary
+as its layers arrived was sent twice.
 
 Release 2.1 is signed off (run `release_2_1`, clean clone of `f9b5e59`: SIGNOFF PASS for both
 levels with the release bars, MAKE SIGNOFF PASS; `runs/release_2_1.rst`). Its function had three
@@ -50,68 +56,73 @@ changed since. `make
 release-2-0-layouts` rebuilt the 2.0 layouts of both levels byte for byte (run
 `equivalence_2_1`); `make signoff-2.0` itself was not run.
 
-## Targets of release 2.2
+## Targets of release 2.3
 
-Against `release_2_1`; 2.2 from run `release_2_2_record` (layouts of commit `51f8817`).
+Against `release_2_2`; 2.3 from run `release_2_3_record` (layouts of commit `2bcd3cb`).
 
-| figure | 2.1 | 2.2 | target |
+| figure | 2.2 | 2.3 | target |
 |---|---|---|---|
-| new-muon cases of the design review F1 to F3 | 6 of 6 fail | 6 of 6 pass | pass |
-| view OCV check, view against flat timing, hold and setup at ff and ss | 0.102 / 0.273 ns optimistic | within 1 ps | not optimistic |
-| port budgets, least margin over every port, instance, mode and corner | +0.026 ns (hits minimum at `u_seg4`, ss) | +0.060 ns (hits minimum at `u_seg4`, ss) | at least 0 ns |
-| setup slack at ss, partition / top / flat | +1.893 / +1.230 / +1.228 ns | +2.030 / +1.588 / +1.586 ns | at least +0.5 ns |
-| hold slack, partition / top / flat (worst corner) | +0.097 / +0.089 / +0.089 ns | +0.108 / +0.080 / +0.080 ns | met |
-| synthesized cells, partition / top's own | 18,728 / 27,917 | 17,346 / 37,907 | at most 45,000 / 64,000 |
-| power of the top with partitions and SRAMs, on the workload | 94.462 mW | 94.707 mW | none set |
-| outlines, partition / top | 489.90 x 976.48 / 2,040.56 x 2,521.44 um | 474.72 x 946.56 / 1,979.84 x 2,488.80 um | within the dies of the specification |
+| cases of the design review F5 to F7 | 3 of 3 fail (run `old_rtl_bench_2_3`) | 3 of 3 pass | pass |
+| cases of F1 to F3 and of S1 and S2 | pass | pass | pass |
+| top mutants caught, all and control | 86.7% and 90% | 83.3% and 90% | 85% and 70% (**missed**) |
+| port budgets, least margin over every port, instance, mode and corner | +0.060 ns (hits minimum at `u_seg4`, ss) | +0.059 ns (hits minimum at `u_seg4`, ss) | at least 0 ns |
+| setup slack at ss, partition / top / flat | +2.030 / +1.588 / +1.586 ns | +2.030 / +1.420 / +1.421 ns | at least +0.5 ns |
+| hold slack, partition / top / flat (worst mode and corner) | +0.108 / +0.080 / +0.080 ns | +0.108 / +0.058 / +0.058 ns | met |
+| flops on the top's `clk` chains, longest chain | 4,210, 383 | 4,389, 399 | at most 400 a chain |
+| synthesized cells, partition / top's own | 17,346 / 37,907 | 17,346 / 39,205 | at most 45,000 / 64,000 |
+| power of the top with partitions and SRAMs, on the workload | 94.707 mW | 95.521 mW | none set |
 
-The new image, its window logic and the shared-segment merge add about 10,000 cells to the top's
-synthesis; the partition loses 1,382 with its held bits. The steps to these layouts are in
-`runs/build_2_2.rst`.
+The sent segments, the phi-bin comparison and the fresh flag add 179 flops and about 1,300 cells
+to the top's synthesis; the partition is that of 2.2. The steps to this layout are in
+`runs/build_2_3.rst`.
 
 ## Targets and results
 
-| target | specification | result (2.2) |
+| target | specification | result (2.3) |
 |---|---|---|
-| main clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | 12.475 ns | partition +2.030 ns; top +1.588 ns; flat across both levels +1.586 ns |
-| hold at ff_n40C_1v95, 0.05 ns uncertainty | met | partition +0.108 ns; top +0.080 ns; flat +0.080 ns |
-| scan shift mode, 50 ns | met | partition +18.465 / +0.108 ns; flat +10.548 / +0.080 ns (setup at ss / hold at ff) |
-| port budgets of the partition, every port of every instance, both modes, ss, tt and ff | met | least margin +0.060 ns (hits minimum, ss); control +0.222 / +0.105 ns |
-| insertion, `clk` pin to any flop or SRAM clock pin, flat | at most 6.0 ns | 5.180 to 5.556 ns at ss |
-| skew across the block, flat | at most 0.7 ns | 0.358 ns at ss, 0.180 at tt, 0.136 at ff |
-| mean clock arrival at ss, the specification's window proposed to chip integration | 4.6 to 5.4 ns | 5.165 ns at the top's port registers (sign-off); 5.030 to 5.180 ns at the partitions' registers |
+| main clock, setup at ss_100C_1v60 with 5% OCV and 0.4 ns uncertainty | 12.475 ns | partition +2.030 ns; top +1.420 ns; flat across both levels +1.421 ns |
+| hold at ff_n40C_1v95, 0.05 ns uncertainty | met | partition +0.108 ns; top +0.088 ns; flat +0.088 ns |
+| scan shift mode, 50 ns | met | partition +18.465 / +0.108 ns; flat +10.434 / +0.058 ns (setup at ss / hold at ff) |
+| port budgets of the partition, every port of every instance, both modes, ss, tt and ff | met | least margin +0.059 ns (hits minimum, ss); control +0.177 / +0.112 ns |
+| insertion, `clk` pin to any flop or SRAM clock pin, flat | at most 6.0 ns | 5.027 to 5.393 ns at ss |
+| skew across the block, flat | at most 0.7 ns | 0.348 ns at ss, 0.190 at tt, 0.135 at ff |
+| mean clock arrival at ss, the specification's window proposed to chip integration | 4.6 to 5.4 ns | 5.005 ns at the top's port registers (sign-off); 4.900 to 4.946 ns at the partitions' registers |
 | latency, hits in to tracks out | at most 22 cycles | 22 |
 | throughput | at most 2 cycles per image | 2.0 |
 | partition starting utilization | 50% | 50% of the synthesized area sizes the core; 53.6% placed |
 | channels between partitions | at most 25 um | 20.24 um |
-| scan chains | at most 400 flops, none across a partition or clock | 72 chains; every chain shifted; spares on none |
+| scan chains | at most 400 flops, none across a partition or clock | 72 chains, the longest 399 flops; every chain shifted; spares on none |
 | static IR drop per rail | 3% (partition 1%, top 2%) | partition 0.030%; top 0.221% (3.98 mV) |
-| global route before detailed routing | no overflow | partition 0 edges; top 1 edge over the capacity that the layer adjustments leave, with free tracks |
+| global route before detailed routing | no overflow | partition 0 edges; top 54 edges over the capacity that the layer adjustments leave, each with free tracks |
 | DRC and LVS | clean | 0 markers and LVS pass at both levels |
-| coverage, lines and branches | 90% | partition 100% and 100%; top 100% and 98.4% |
-| mutants caught, all and control | 85% and 70% | partition 90% and 80%; top 86.7% and 90% |
-| size | 45,000 and 64,000 cells | partition 17,346; top's own logic 37,907 (synthesis) |
+| coverage, lines and branches | 90% | partition 100% and 100%; top 100% and 98.5% |
+| mutants caught, all and control | 85% and 70% | partition 93.3% and 80%; top 83.3% (**missed**) and 90% |
+| size | 45,000 and 64,000 cells | partition 17,346; top's own logic 39,205 (synthesis) |
 | die | at most 478,400 and 5,145,200 um2 | partition 474.72 x 946.56 um; top 1,979.84 x 2,488.80 um |
 
 SRAM figures rest on the macros' typical-only view and are estimates. The flat, port budget,
-insertion and skew figures come from the project's own checks on the 2.2 layouts, which extract
-as sign-off does, in run `release_2_2_record`.
+insertion and skew figures come from the project's own checks on the 2.3 layouts, which extract
+as sign-off does, in run `release_2_3_record`; the shift-mode hold of +0.058 ns is the top's
+`ctl_clk` scan input.
 
 ## State
 
-Closed in release 2.2 (specification, New flag to Segment match; design review, F1 to F4):
-- Every new muon is sent once. A partition key is new only when no key beside it was held in
-  the previous crossing; the top ranks new candidates first in the best three, the merge and the
-  slot order, removes a candidate that shares a segment with one of another zone ahead of it, and
-  sends a slot as valid when its key is new. The bench's cases of F1 to F3 fail on the 2.1 RTL
-  with the faults' own symptoms and pass on 2.2 (run `old_rtl_bench`); S1 and S2 still hold.
-- The Liberty views of both levels keep each level's OCV in their checks, and `make
-  view-ocv-check` (in CI) fails on views written the old way.
-- The top's constraints say how each reset is synchronized; the integration notes and the
-  interface give the rst_n synchronizer, the reference station's timing and the handshake's
-  bounds as the RTL has them.
-- The top honours every port budget of the partition at every port of all four instances, in
-  both modes and at ss, tt and ff, with the partition settings registers placed over the row.
+Closed in release 2.3 (specification, Straightness patterns and Sent tracks; design review, F5
+to F7):
+- A muon is sent once, in the first crossing in which one of its candidates takes a new segment
+  and finds a slot. The top carries from each crossing to the next the segments that its valid
+  tracks took, and a slot is valid when its track takes a new segment, at most one spent segment
+  and two that are not spent. A fresh candidate, with a new station and two old ones, ranks
+  between new candidates and stretched copies. A new muon whose candidate also takes two
+  stretched stations of an older muon that was sent is not sent. The specification lists this
+  case and the others that the rules leave, under Sent tracks. The bench's cases of F5 to F7 fail
+  on the 2.2 RTL with the faults' own symptoms and pass on 2.3 (run `old_rtl_bench_2_3`); the
+  cases of F1 to F3, S1 and S2 still pass.
+
+Closed in release 2.2 and still closed (design review, F1 to F4): a new flag per held key, the
+merge of candidates that share a segment, views with each level's OCV in their checks (`make
+view-ocv-check`, in CI), the reset comments, and every port budget of the partition honoured
+with the partition settings registers placed over the row.
 
 Closed in release 2.1 and still closed (physical plan, Port budgets; design review, D1 to D5):
 budgets by mode, the port budget check of every partition pin, budget scenes in the top's flow
@@ -119,14 +130,16 @@ with no exception on a partition pin, a clock tree of clock cells. Everything cl
 2.0 stays closed: the recovery of 2.0, the 1.x build tree and the export targets.
 
 Open and known weaknesses:
-- A new muon can be lost beside an older one. The key's pattern is chosen by T with old stations
-  included, so old segments within the window join the candidate: stations 1 and 2 new at bin
-  40 with stations 3 and 4 of the previous crossing at bin 42 give M = 1111 with two old
-  stations, E = 0, and the new muon is never sent (model, found while writing the F1 to F3
-  cases).
-- A partition key beside a held key is not new for the three crossings of the stretch, so a
-  second muon within about two half-strips of an older one is never new in that station; with
-  MIN_LAYERS 1 single noise hits hold keys the same way.
+- The top's mutant check misses its limit: 25 of 30 caught, against 26 needed (run
+  `release_2_3_record`). Survivors 23 and 29 hold a bit of the new image's window at 0
+  (`zone_match.sv`, `new_span`); since 2.3 such a bit changes only the rank of a candidate, not
+  its validity, and the zone window sweep of the bench, written when validity followed it, no
+  longer sees it. The other survivors are 1, 18 and 19 (and 98 and 107 in control), as in 2.2.
+- Cases that the rules leave are listed once, in the specification (Sent tracks, New flag). A
+  slot is still taken by a candidate that turns out invalid, such as the later stations of a
+  sent muon in a neighbouring zone, and can push a valid candidate out of the three slots.
+- The top's 11 `clk` chains hold 4,389 flops, 11 short of the 4,400 that chains of 400 allow
+  (runs `top_23_keys` to `top_23_rank`).
 - The shared-segment merge keeps the candidate ahead and drops the other's stations: in case F2
   the track is sent with stations 3 and 4, and station 1 is lost from its pT.
 - The bench case "second of zone 0 behind zone 1" still passes, but its zone 0 candidate now
@@ -134,27 +147,25 @@ Open and known weaknesses:
   left out as fourth by rank; the six zone-order cases still test that order.
 - The simulator's C++ build of the bench takes 1 to 3 hours at its default optimization, because
   the test tasks are inlined into one coroutine of 31 MB; sign-off's build is not affected.
-- The flow's budget model is stricter than the port budget check on the hits: it reads the
-  budget scene at +0.024 ns where the check passes the hits' maximum with +0.175 ns (run
-  `top_2_3`). The hits' minimum has the least margin of any budget, +0.060 ns at ss.
+- The flow's budget model is stricter than the port budget check on the hits: its final report
+  reads the hits of `u_seg2` 0.066 ns over their maximum where the check passes them with
+  +0.166 ns (run `top_23_rank`). The hits' minimum has the least margin of any budget, +0.059 ns
+  at ss.
 - The partition settings registers are placed by a hook after global placement, because the
   placer ignored a placement region for them (run `top_2_2`).
 - Segment bits that the top does not read (14 of 32 of each instance) have no path; the port
   budget check reports them as open rather than as timed (run `budget_check_2_0`).
 - The equivalence checker did not prove the whole of 2.0 equal to 1.2 in one job (run
   `equivalence_2_0`); equality at the ports rests on the lockstep and the bench.
-- The top's global route leaves 1 gcell edge over the capacity that the layer adjustments leave,
-  with free tracks, and detailed routing ends with no violation (run `top_2_3`).
-- Mutants that survive the bench in sign-off's draw on the 2.2 RTL: the partition's 8, 19, 29,
-  90, 93, 96 and 109 (27 of 30 and 16 of 20 caught, run `release_2_2_record`), and the top's 1,
-  18, 19, 23, 98 and 107 (26 of 30 and 18 of 20, with the zone window, merge order and removed
-  place sweeps). The top's 23 loses the new flag only where the second candidate of zone 0
-  reaches slot 0, which by reasoning cannot happen (whatever removes zone 0's first is kept and
-  ahead of its second), but sign-off could not prove it. The partition's 19 and 29 are new with
-  the changed RTL and have no test that catches them. The merge-order sweep reaches 27 of the 54
-  pairs of a candidate behind one of a higher zone, so a redraw of mutant 2 onto another pair can
-  survive. The lockstep and proof analyses of run `mutants_3` were made on the draw of 2.1 and
-  were not repeated.
+- The top's global route leaves 54 gcell edges over the capacity that the layer adjustments
+  leave, each with free tracks (1 in 2.2), and detailed routing ends with no violation (run
+  `top_23_rank`).
+- Mutants that survive the bench in sign-off's draw on the 2.3 RTL (run `release_2_3_record`):
+  the partition's 8, 19, 90, 93, 96 and 109 (28 of 30 and 16 of 20 caught), and the top's 1, 18,
+  19, 23 and 29, and 98 and 107 (25 of 30 and 18 of 20). The partition's 19 has no test that
+  catches it. The merge-order sweep reaches 27 of the 54 pairs of a candidate behind one of a
+  higher zone, so a redraw onto another pair can survive. The lockstep and proof analyses of run
+  `mutants_3` were made on the draw of 2.1 and were not repeated.
 - The partition's hit delay cells switch with their hits and raise its combinational power to
   2.89 mW of its 5.73 mW, and its worst static drop to 0.035% (0.0094% in 1.2, run
   `release_1_1_head`), at a delay cell by the south edge (run `release_2_0_head`). The power
@@ -198,7 +209,7 @@ versions and the step that each runs are in [tools/README.rst](tools/README.rst)
 `make release-lockstep`, `make release-equivalence`, `make release-2-1-equivalence`, `make
 mutant-lockstep` and `make top-mutant-lockstep` compare `rtl/` or the routed top with releases
 that have the function of 1.2, or edit the surviving mutants of the 2.1 draw into the RTL. The
-function of 2.2 differs, so on this tree they are expected to fail. They stay, outside the build
+function of 2.2 and 2.3 differs, so on this tree they are expected to fail. They stay, outside the build
 and CI, to repeat the records of 2.0 and 2.1, and run as recorded at commit `f9b5e59`.
 
 In the exported tree (`build/release_1x/tree`), its own README lists the
@@ -209,7 +220,7 @@ targets of the 1.x ECOs, such as `differences-test`, `metal-eco-test`,
 
 ## Hand-off views
 
-`make signoff` and `make views` write the views of release 2.2 into
+`make signoff` and `make views` write the views of release 2.3 into
 `build/seg_finder/abstract/` and `build/oshakati_tf/abstract/`. `make signoff-1.2` writes those
 of release 1.2 into the exported tree, the partition's into
 `build/release_1x/tree/build/seg_finder/abstract/` and the top's into
@@ -229,8 +240,8 @@ of release 1.2 into the exported tree, the partition's into
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, physical plan, integration notes, design review, layout pictures |
-| `rtl/` | package, wrappers, partition, top: the sources of 2.2 |
-| `model/`, `tb/` | reference model and testbench of 2.2 (the specification's locked copies, those of 1.2, no longer bind them) |
+| `rtl/` | package, wrappers, partition, top: the sources of 2.3 |
+| `model/`, `tb/` | reference model and testbench of 2.3 (the specification's locked copies, those of 1.2, no longer bind them) |
 | `constraints/` | SDC by level and mode, the partition's port budget table |
 | `flow/` | flow settings and hooks by level |
 | `scripts/`, `tests/` | the project's own checks, generators and their test inputs |
