@@ -766,7 +766,8 @@ of the bench's zone-boundary cases: word a gives phi bin a and zone min(3, a/20)
        valid when its track takes a new segment, at most one spent segment
        and two that are not spent, so old segments that never made a track
        still count.
-     - Bench: ``test=cases``, muon near a zone boundary not sent.
+     - Bench: ``test=cases``, muon at a zone boundary, stations 2 and 3
+       first; fresh muon beside the copies of a sent one.
    * - F6
      - A muon at key 60 is sent in crossing n from zone 2 (stations 1 and 3
        at bin 59). In n+1 station 3 moves to bin 60, in zone 3 alone, and
@@ -775,7 +776,7 @@ of the bench's zone-boundary cases: word a gives phi bin a and zone min(3, a/20)
      - high
      - Station 3's segment lies within one bin of the sent segment of n, so
        it is spent and the track has only one station that is not.
-     - Bench: muon near a zone boundary sent twice.
+     - Bench: muon at a zone boundary, sent from zone 2.
    * - F7
      - Muon M, on stations 2 and 3, finds no slot in crossing n+1 behind
        three other new muons. In n+2 its stations 1 and 4 arrive, its two
@@ -783,4 +784,5 @@ of the bench's zone-boundary cases: word a gives phi bin a and zone min(3, a/20)
      - high
      - No sent track took M's old segments, so they are not spent and M's
        slot is valid in n+2.
-     - Bench: muon left out by full slots.
+     - Bench: muon left out by full slots; new muon beside the stations of
+       a sent one (the case that the rules leave).

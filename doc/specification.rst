@@ -309,6 +309,9 @@ the later rises of its counts are not sent again. These cases are left:
   sent track did not take, one of them new.
 * A station whose segment the partition does not send in one crossing (two
   other segments rank higher) is no longer spent when its segment returns.
+* An old segment of another muon within one phi bin of a sent segment of the
+  same station is spent too, so that muon is sent only with two stations
+  that are not spent.
 * A muon all of whose new segments lie within one key of keys that another
   muon held (New flag) has no new segment, and is not sent.
 * A station whose marker stops repeats its last segments with their new

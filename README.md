@@ -138,6 +138,10 @@ Open and known weaknesses:
 - Cases that the rules leave are listed once, in the specification (Sent tracks, New flag). A
   slot is still taken by a candidate that turns out invalid, such as the later stations of a
   sent muon in a neighbouring zone, and can push a valid candidate out of the three slots.
+- The reset of the sent segments (`pt_assign.sv`) cannot be seen at the ports, because a reset
+  also clears the valid bits of the match register, so nothing is spent in the first crossing
+  after it whatever the sent bits hold; a mutant that loses that reset would survive (none was
+  drawn).
 - The top's 11 `clk` chains hold 4,389 flops, 11 short of the 4,400 that chains of 400 allow
   (runs `top_23_keys` to `top_23_rank`).
 - The shared-segment merge keeps the candidate ahead and drops the other's stations: in case F2
