@@ -90,3 +90,22 @@ and 98.5% of branches, and no DRC marker. The partition's mutant check caught 28
 20 with the new bench. The own checks passed on both layouts (scan shift through 15 and 72
 chains, reset, insertion, flat timing in both modes, port budgets in both modes) and the views
 were built.
+
+mut23: the zone window sweep checks the rank
+--------------------------------------------
+
+Each crossing of the zone window sweep now holds an old candidate of three stations in zone 3
+(U = T = 14). A case whose new station is seen ranks ahead of it, and one whose window bit is
+lost falls behind it, so the slot order shows every bit. Station 2 has cases of its own, pinned
+by station 1 or 4. Sign-off's bench, coverage and mutant checks on commit ``81a7a20``
+(``signoff run signoff/oshakati_tf.toml -j 8 --only bench,coverage,mutants``, 20 minutes)::
+
+  PASS  bench        16 of 16 items passed, 342 s
+  PASS  coverage     3 of 3 items passed, 376 s
+  PASS  mutants      2 of 2 items passed, 1185 s
+          all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+          control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent, 1 set aside)
+
+Mutants 23 and 29 are caught. The survivors are 1, 18 and 19, and 98 and 107 in control, as in
+2.2. A run with ``--only`` is no sign-off: a whole sign-off of the top with this bench, and the
+release run from a clean clone, were not made.

@@ -20,15 +20,19 @@ cycles, and a new image enters every two cycles.
 | 2.0 | `d769085` | `release_2_0` | new base layers of both levels with the function of 1.2: clock gating, smaller comparator and rank logic, one buffer and one delay cell per hit bit, spares in the partition, sign-off's extraction in every stage, partition budgets derived again |
 | 2.1 | `f9b5e59` | `release_2_1` | the top's layout again from its clock tree on, honouring every port budget of the partition in all four places; a clock tree of clock cells; shift-mode budgets of 25 ns; a port budget check of every partition pin |
 | 2.2 | `e27c863` | `release_2_2` | a new flag per held key, new candidates ranked first, candidates that share a segment merged; new layouts of both levels with smaller outlines; views with each level's OCV in their checks |
-| 2.3 | not released | `release_2_3_record` | slots valid by the segments that the tracks of the previous crossing took, fresh candidates ranked between new ones and stretched copies; new layout of the top, partition of 2.2 |
+| 2.3 | not released | `release_2_3_record`, `mut23` | slots valid by the segments that the tracks of the previous crossing took, fresh candidates ranked between new ones and stretched copies; new layout of the top, partition of 2.2 |
 
 **Release 2.3 is not signed off.** Its recorded run (`make signoff SIGNOFF_FLAGS=--record` at
 commit `2bcd3cb`, run `release_2_3_record`, 57 minutes) gave SIGNOFF PASS for `seg_finder`
-(29 passed) and SIGNOFF FAIL for `oshakati_tf` on one check alone: the bench caught 25 of the
-top's 30 mutants, below the specification's 85%, because two mutants of the new image's windows
-now change only the rank of a candidate and no longer its validity (State below). Every other
+(29 passed) and SIGNOFF FAIL for `oshakati_tf` on one check alone: the bench of that commit
+caught 25 of the top's 30 mutants, below the specification's 85%, because two mutants of the new
+image's windows change only the rank of a candidate and no longer its validity. Every other
 check of the top passed (29), as did the project's own checks on both routed layouts and the
-views. `runs/build_2_3.rst` records the builds and the record run.
+views. The zone window sweep now checks the rank of each case (commit `81a7a20`), and sign-off's
+bench, coverage and mutant checks on that commit pass, with 27 of 30 mutants caught (run
+`mut23`, a run with `--only`, which is no sign-off). A whole sign-off of the top with this bench
+and the release run from a clean clone were not made. `runs/build_2_3.rst` records the builds
+and these runs.
 
 **Release 2.2 is signed off.** One `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
 commit `e27c863` (run `release_2_2`, 50 minutes) gave SIGNOFF PASS for `seg_finder` (30 passed)
@@ -64,7 +68,7 @@ Against `release_2_2`; 2.3 from run `release_2_3_record` (layouts of commit `2bc
 |---|---|---|---|
 | cases of the design review F5 to F7 | 3 of 3 fail (run `old_rtl_bench_2_3`) | 3 of 3 pass | pass |
 | cases of F1 to F3 and of S1 and S2 | pass | pass | pass |
-| top mutants caught, all and control | 86.7% and 90% | 83.3% and 90% | 85% and 70% (**missed**) |
+| top mutants caught, all and control | 86.7% and 90% | 83.3% and 90% at `release_2_3_record`; 90% and 90% with the rank sweep (`mut23`) | 85% and 70% |
 | port budgets, least margin over every port, instance, mode and corner | +0.060 ns (hits minimum at `u_seg4`, ss) | +0.059 ns (hits minimum at `u_seg4`, ss) | at least 0 ns |
 | setup slack at ss, partition / top / flat | +2.030 / +1.588 / +1.586 ns | +2.030 / +1.420 / +1.421 ns | at least +0.5 ns |
 | hold slack, partition / top / flat (worst mode and corner) | +0.108 / +0.080 / +0.080 ns | +0.108 / +0.058 / +0.058 ns | met |
@@ -96,7 +100,7 @@ to the top's synthesis; the partition is that of 2.2. The steps to this layout a
 | global route before detailed routing | no overflow | partition 0 edges; top 54 edges over the capacity that the layer adjustments leave, each with free tracks |
 | DRC and LVS | clean | 0 markers and LVS pass at both levels |
 | coverage, lines and branches | 90% | partition 100% and 100%; top 100% and 98.5% |
-| mutants caught, all and control | 85% and 70% | partition 93.3% and 80%; top 83.3% (**missed**) and 90% |
+| mutants caught, all and control | 85% and 70% | partition 93.3% and 80%; top 90% and 90% (run `mut23`; 83.3% at `release_2_3_record`) |
 | size | 45,000 and 64,000 cells | partition 17,346; top's own logic 39,205 (synthesis) |
 | die | at most 478,400 and 5,145,200 um2 | partition 474.72 x 946.56 um; top 1,979.84 x 2,488.80 um |
 
@@ -130,11 +134,10 @@ with no exception on a partition pin, a clock tree of clock cells. Everything cl
 2.0 stays closed: the recovery of 2.0, the 1.x build tree and the export targets.
 
 Open and known weaknesses:
-- The top's mutant check misses its limit: 25 of 30 caught, against 26 needed (run
-  `release_2_3_record`). Survivors 23 and 29 hold a bit of the new image's window at 0
-  (`zone_match.sv`, `new_span`); since 2.3 such a bit changes only the rank of a candidate, not
-  its validity, and the zone window sweep of the bench, written when validity followed it, no
-  longer sees it. The other survivors are 1, 18 and 19 (and 98 and 107 in control), as in 2.2.
+- The top's sign-off at `release_2_3_record` failed on its mutant check (25 of 30): survivors 23
+  and 29 hold a window bit of the new image at 0, which since 2.3 changes only a candidate's
+  rank. The zone window sweep now checks the rank and catches both (run `mut23`, 27 of 30), but
+  no whole sign-off of the top and no release run has been made with it.
 - Cases that the rules leave are listed once, in the specification (Sent tracks, New flag). A
   slot is still taken by a candidate that turns out invalid, such as the later stations of a
   sent muon in a neighbouring zone, and can push a valid candidate out of the three slots.
@@ -164,12 +167,12 @@ Open and known weaknesses:
 - The top's global route leaves 54 gcell edges over the capacity that the layer adjustments
   leave, each with free tracks (1 in 2.2), and detailed routing ends with no violation (run
   `top_23_rank`).
-- Mutants that survive the bench in sign-off's draw on the 2.3 RTL (run `release_2_3_record`):
-  the partition's 8, 19, 90, 93, 96 and 109 (28 of 30 and 16 of 20 caught), and the top's 1, 18,
-  19, 23 and 29, and 98 and 107 (25 of 30 and 18 of 20). The partition's 19 has no test that
-  catches it. The merge-order sweep reaches 27 of the 54 pairs of a candidate behind one of a
-  higher zone, so a redraw onto another pair can survive. The lockstep and proof analyses of run
-  `mutants_3` were made on the draw of 2.1 and were not repeated.
+- Mutants that survive the bench in sign-off's draw on the 2.3 RTL: the partition's 8, 19, 90,
+  93, 96 and 109 (28 of 30 and 16 of 20 caught, run `release_2_3_record`), and the top's 1, 18
+  and 19, and 98 and 107 in control (27 of 30 and 18 of 20, run `mut23`). The partition's 19 has
+  no test that catches it. The merge-order sweep reaches 25 of the 54 pairs of a candidate behind
+  one of a higher zone, so a redraw onto another pair can survive. The lockstep and proof
+  analyses of run `mutants_3` were made on the draw of 2.1 and were not repeated.
 - The partition's hit delay cells switch with their hits and raise its combinational power to
   2.89 mW of its 5.73 mW, and its worst static drop to 0.035% (0.0094% in 1.2, run
   `release_1_1_head`), at a delay cell by the south edge (run `release_2_0_head`). The power
