@@ -109,3 +109,16 @@ by station 1 or 4. Sign-off's bench, coverage and mutant checks on commit ``81a7
 Mutants 23 and 29 are caught. The survivors are 1, 18 and 19, and 98 and 107 in control, as in
 2.2. A run with ``--only`` is no sign-off: a whole sign-off of the top with this bench, and the
 release run from a clean clone, were not made.
+
+signoff_top_2_3: the top signed off
+-----------------------------------
+
+One whole ``signoff run signoff/oshakati_tf.toml -j 11`` at commit ``427a486``, on the layout of
+``release_2_3_record``, with the bench of ``81a7a20`` (25 minutes)::
+
+  PASS  mutants      2 of 2 items passed, 1488 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS oshakati_tf: 31 passed; not applicable: frozen, rebuilt, faults
+
+With the partition's SIGNOFF PASS in ``release_2_3_record`` both levels of 2.3 are signed off in
+this tree. No release run from a clean clone, with the release bars, was made.

@@ -98,3 +98,4 @@ top_23_bins,oshakati_tf,6_final,+1.291,0.00,+0.088,4,0,-,-
 top_23_rank,oshakati_tf,6_final,+1.421,0.00,+0.088,54,0,-,17e2b9c
 release_2_3_record,both,signoff,+1.420,0.00,+0.058,54,0,399573,2bcd3cb
 mut23,oshakati_tf,function,-,-,-,-,-,-,81a7a20
+signoff_top_2_3,oshakati_tf,signoff,+1.420,0.00,+0.058,54,0,399573,427a486

@@ -20,19 +20,20 @@ cycles, and a new image enters every two cycles.
 | 2.0 | `d769085` | `release_2_0` | new base layers of both levels with the function of 1.2: clock gating, smaller comparator and rank logic, one buffer and one delay cell per hit bit, spares in the partition, sign-off's extraction in every stage, partition budgets derived again |
 | 2.1 | `f9b5e59` | `release_2_1` | the top's layout again from its clock tree on, honouring every port budget of the partition in all four places; a clock tree of clock cells; shift-mode budgets of 25 ns; a port budget check of every partition pin |
 | 2.2 | `e27c863` | `release_2_2` | a new flag per held key, new candidates ranked first, candidates that share a segment merged; new layouts of both levels with smaller outlines; views with each level's OCV in their checks |
-| 2.3 | not released | `release_2_3_record`, `mut23` | slots valid by the segments that the tracks of the previous crossing took, fresh candidates ranked between new ones and stretched copies; new layout of the top, partition of 2.2 |
+| 2.3 | not released | `release_2_3_record`, `signoff_top_2_3` | slots valid by the segments that the tracks of the previous crossing took, fresh candidates ranked between new ones and stretched copies; new layout of the top, partition of 2.2 |
 
-**Release 2.3 is not signed off.** Its recorded run (`make signoff SIGNOFF_FLAGS=--record` at
-commit `2bcd3cb`, run `release_2_3_record`, 57 minutes) gave SIGNOFF PASS for `seg_finder`
-(29 passed) and SIGNOFF FAIL for `oshakati_tf` on one check alone: the bench of that commit
-caught 25 of the top's 30 mutants, below the specification's 85%, because two mutants of the new
-image's windows change only the rank of a candidate and no longer its validity. Every other
-check of the top passed (29), as did the project's own checks on both routed layouts and the
-views. The zone window sweep now checks the rank of each case (commit `81a7a20`), and sign-off's
-bench, coverage and mutant checks on that commit pass, with 27 of 30 mutants caught (run
-`mut23`, a run with `--only`, which is no sign-off). A whole sign-off of the top with this bench
-and the release run from a clean clone were not made. `runs/build_2_3.rst` records the builds
-and these runs.
+**Both levels of release 2.3 are signed off; its release run is still to be made.** The
+recorded run (`make signoff SIGNOFF_FLAGS=--record` at commit `2bcd3cb`, run
+`release_2_3_record`, 57 minutes) gave SIGNOFF PASS for `seg_finder` (29 passed), passed the
+project's own checks on both routed layouts (scan shift through 15 and 72 chains, four-state
+reset, insertion and skew, flat timing across both levels, and the port budgets of every
+partition pin) and built the views, but the top failed its mutant check (25 of 30 caught): two
+mutants of the new image's windows change only the rank of a candidate, which the bench's zone
+window sweep did not check. With the sweep checking the rank (commit `81a7a20`), one whole
+`signoff run signoff/oshakati_tf.toml` on the same layout at commit `427a486` (run
+`signoff_top_2_3`) gave SIGNOFF PASS for `oshakati_tf` (31 passed), with 27 of 30 mutants caught and
+the record check against `release_2_3_record`. No release run from a clean clone was made.
+`runs/build_2_3.rst` records the builds and these runs.
 
 **Release 2.2 is signed off.** One `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
 commit `e27c863` (run `release_2_2`, 50 minutes) gave SIGNOFF PASS for `seg_finder` (30 passed)
@@ -134,13 +135,14 @@ with no exception on a partition pin, a clock tree of clock cells. Everything cl
 2.0 stays closed: the recovery of 2.0, the 1.x build tree and the export targets.
 
 Open and known weaknesses:
-- The top's sign-off at `release_2_3_record` failed on its mutant check (25 of 30): survivors 23
-  and 29 hold a window bit of the new image at 0, which since 2.3 changes only a candidate's
-  rank. The zone window sweep now checks the rank and catches both (run `mut23`, 27 of 30), but
-  no whole sign-off of the top and no release run has been made with it.
+- Release 2.3 has no release run from a clean clone with the release bars: the partition is
+  signed off by `release_2_3_record` and the top by `signoff_top_2_3`, each in this tree.
 - Cases that the rules leave are listed once, in the specification (Sent tracks, New flag). A
   slot is still taken by a candidate that turns out invalid, such as the later stations of a
   sent muon in a neighbouring zone, and can push a valid candidate out of the three slots.
+- The zone window sweep places its cases in zones 0 and 1 only, and sees a lost new bit through
+  the loss of E and F together: a fault that drops E alone, or holds a window bit at 1, is not
+  targeted (run `mut23`).
 - The reset of the sent segments (`pt_assign.sv`) cannot be seen at the ports, because a reset
   also clears the valid bits of the match register, so nothing is spent in the first crossing
   after it whatever the sent bits hold; a mutant that loses that reset would survive (none was
