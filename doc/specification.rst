@@ -11,7 +11,7 @@ transverse momentum (pT) and sends them north. The main clock ``clk`` runs at
 specified in the interface document (:doc:`interface`), the floorplan, clock
 and power in the physical plan (:doc:`physical_plan`).
 
-This document defines the function of release 2.3 exactly enough to build the
+This document defines the function of release 2.4 exactly enough to build the
 reference model from it. Every rule below is one that the testbench checks.
 
 Parameters
@@ -223,8 +223,8 @@ U(z, k) = 16 (E(z, k) + F(z, k)) + T(z, k).
 A new key is most likely a muon that has not been sent. A fresh key with two
 old stations can be a muon whose first stations came alone, or the later
 stations of a muon already sent, so it ranks between new keys and the
-stretched copies of older muons. Whether a slot is sent is decided at the
-slot, from the segments that earlier tracks took (Sent tracks).
+stretched copies of older muons. Whether a candidate is valid is decided in
+the merge, from the segments and slots of the previous crossing (Sent tracks).
 
 Zone ghost cancellation
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,21 +247,35 @@ Best three and merge
 
 Each zone keeps its three surviving candidates of highest selection rank U,
 lower key first among equal ranks. A new candidate therefore takes precedence
-over a fresh one, and a fresh one over stretched copies of older muons.
+over a fresh one, and a fresh one over stretched copies of older muons. The
+zones choose before the tracks of the previous crossing are known, so U cannot
+tell whether a candidate will be valid.
 
-Of the twelve, candidate c is removed by a candidate d of another zone that is
-ahead of it, with a higher U, or an equal U and a lower zone number, when
-either of these holds:
+The merge puts the twelve in one order. Candidate d is ahead of c when d is
+valid (Sent tracks) and c is not. With both valid, or neither, d is ahead when
+it has a higher U, or an equal U and a lower zone number, or an equal U in the
+same zone and a lower key.
 
-* d lies in a neighbouring zone (zone number one higher or lower) at a key at
-  most one bin away.
+Candidate c is removed by a candidate d of another zone that is ahead of it
+when either of these holds:
+
+* d lies in a neighbouring zone (zone number one higher or lower), and their
+  keys are at most one bin apart, or every segment that matches one of the two
+  lies in a window of the other under the wider of their two patterns.
 * c and d share a segment: for some station, both match a segment of that
   station and take the same one, as Segment match below defines for a slot.
 
+A segment of station n lies in a window of candidate d under pattern s when it
+exists and its phi bin b satisfies abs(b - k) <= w(s, n), with k the key of d,
+whatever the segment's zone mask. A muon at a zone boundary whose stations
+each lie in one zone alone is found by both zones through different stations,
+and the two keys can lie more than one bin apart, because a key is the lowest
+of its run. The windows show that the two candidates are one muon.
+
 All twelve are compared at once, so a removed candidate can still remove
-another. The three remaining candidates of highest U become track slots 0, 1
-and 2, ordered by U, then lower zone, then lower key. Unfilled slots are
-empty.
+another. The three remaining candidates that stand first in the order become
+track slots 0, 1 and 2. Unfilled slots are empty. A candidate that is not
+valid therefore never removes or displaces one that is.
 
 Segment match
 ~~~~~~~~~~~~~
@@ -280,43 +294,61 @@ the matched segment of the first station in the order 2, 3, 1, 4.
 Sent tracks
 ~~~~~~~~~~~
 
-The top remembers which segments the tracks that it sent have taken. A segment
-of a crossing is spent when it is not new and its phi bin differs by at most
-one from the phi bin of a sent segment of the same station in the previous
-captured crossing. A segment is sent when it is spent or when a valid track of
-its own crossing takes it. A reset of ``clk`` leaves no segment sent. A track
-that ``TRACKS_OFF`` withholds counts as sent.
+The top remembers the segments and the slots of the previous captured
+crossing. A segment of a crossing is spent when either of these holds:
 
-A slot is sent as valid when it holds a candidate and, of the stations of its
-track, at least one takes a new segment, at most one takes a spent segment and
-at least two take segments that are not spent. Two spent stations were already
-part of one sent track, so the candidate is taken as the later stations of
-that muon. One spent station can be shared with a neighbouring muon, so two
-other stations still make a track. Only the previous crossing decides, so the
-slots of one crossing do not depend on each other.
+* It is not new, and its phi bin differs by at most one from that of a sent
+  segment of the same station in the previous captured crossing.
+* It fits every segment that a slot of the previous captured crossing takes,
+  where that slot holds a sent muon, and its zone mask has the slot's zone or
+  a neighbouring zone set. A segment of station a fits one of station b when
+  their phi bins differ by at most one for a = b, and by at most
+  w(s, a) + w(s, b) otherwise, with s the slot's straightness pattern.
+
+A candidate is valid when, of the stations of its track (Segment match), at
+least one takes a new segment, at most one takes a spent segment and at least
+two take segments that are not spent. A slot is sent as valid when its
+candidate is valid. A slot holds a sent muon when it is sent as valid, or when
+its candidate takes spent segments in two stations or more. The sent segments
+of a crossing are its spent segments and those that its valid slots take. A
+reset of ``clk`` leaves no segment sent and no slot holding a sent muon. A
+track that ``TRACKS_OFF`` withholds counts as sent.
+
+Two spent stations were part of one sent track, so the candidate is taken as
+the later stations of that muon. One spent station can be shared with a
+neighbouring muon, so two other stations still make a track. The second rule
+spends the stations of a sent muon that arrive a crossing later, new or not,
+in whichever zone they are found: together with the sent stations they would
+have made one track under the sent slot's pattern. A slot whose candidate
+takes two spent stations carries a sent muon into the next crossing in the
+same way. Only the previous crossing decides, so the candidates of one
+crossing do not depend on each other's validity.
 
 A muon is thereby sent once, in the first crossing in which one of its
-candidates takes a new segment and finds a slot, and its stretched copies and
-the later rises of its counts are not sent again. These cases are left:
+candidates is valid and finds a slot, whether its stations come in one
+crossing or in two. These cases are left:
 
-* A new muon whose candidate also takes two spent stations of an older muon is
-  not sent. Its inputs are those of one muon whose two stations arrive a
-  crossing late.
-* A candidate that finds no slot, or that the merge removes, is sent in a later
-  crossing only when one of its stations is new there.
-* A muon whose track was sent from one zone is sent again from a neighbouring
-  zone when, in a later crossing, that zone finds two of its stations that the
-  sent track did not take, one of them new.
-* A station whose segment the partition does not send in one crossing (two
-  other segments rank higher) is no longer spent when its segment returns.
-* An old segment of another muon within one phi bin of a sent segment of the
-  same station is spent too, so that muon is sent only with two stations
-  that are not spent.
+* Inputs that cannot be told from a case that must not be sent. A new muon
+  whose candidate also takes two spent stations of an older muon is not sent,
+  and neither is one all of whose segments fit a muon sent in the previous
+  crossing: its inputs are those of one muon whose stations arrive a crossing
+  late. An old segment of another muon within one phi bin of a sent segment of
+  the same station is spent too. Two muons of neighbouring zones whose
+  segments lie in each other's windows are merged into one track.
 * A muon all of whose new segments lie within one key of keys that another
   muon held (New flag) has no new segment, and is not sent.
+* The capacity limits. A zone keeps three candidates, chosen by U before
+  their validity is known, so in a zone with more than three candidates one
+  that would be valid can be left out while a kept one turns out not valid.
+  A valid candidate that finds no slot, because three valid candidates are
+  ahead of it, is sent in a later crossing only when one of its stations is
+  new there. A sent muon is carried into a later crossing only by a slot, so
+  when its candidates find no slot there, its stations that arrive later are
+  not spent by the second rule. A station whose segment the partition does
+  not send in one crossing (two other segments rank higher) is no longer
+  spent when its segment returns.
 * A station whose marker stops repeats its last segments with their new
-  flags, and a new segment is never spent, so a track that takes such a
-  station can be sent again.
+  flags, so a track that takes such a station can be sent again.
 
 pT assignment
 ~~~~~~~~~~~~~
@@ -484,6 +516,10 @@ release change
         copies, and sends a slot as valid when its track takes a new
         segment, at most one segment spent by the tracks sent in the
         previous crossing, and two segments that are not spent
+2.4     the merge orders valid candidates first and takes two candidates
+        of neighbouring zones as one muon when the segments of one lie in
+        the windows of the other; a segment that fits a muon sent in the
+        previous crossing is spent, new or not
 ======= =============================================================
 
 At shift 4, D5 steps by 16 phi units and saturates at 240 units (7.5 bins).
