@@ -15,7 +15,9 @@ module pt_assign
   input  logic [2*STATIONS-1:0][PHI_BITS-1:0] segment_phi,
   input  logic [2*STATIONS-1:0][THETA_BITS-1:0] segment_theta,
   input  logic [2*STATIONS-1:0] segment_new,
-  input  logic [2*STATIONS-1:0][1:0] segment_near,
+  input  logic [2*STATIONS-1:0] segment_spent,
+  output logic [2*STATIONS-1:0] segment_sent,
+  output logic [TRACKS-1:0] slot_sent,
   output logic [TRACKS-1:0] pt_rd_en,
   output logic [TRACKS-1:0][9:0] pt_rd_addr,
   output logic [TRACKS-1:0] track_valid,
@@ -64,19 +66,12 @@ module pt_assign
 
   logic [PAIRS-1:0][3:0] next_sign;
   logic [PAIRS-1:0][3:0][3:0] next_d5;
-  logic [2:0][3:0][2:0] next_d4;
-  logic [2:0][3:0][1:0] next_d3;
   logic [PAIRS-1:0][3:0] sign;
   logic [PAIRS-1:0][3:0][3:0] d5;
-  logic [2:0][3:0][2:0] d4;
-  logic [2:0][3:0][1:0] d3;
 
   logic difference_enable;
   logic difference_clk;
 
-  logic [2*STATIONS-1:0] sent;
-  logic [2*STATIONS-1:0] spent;
-  logic [2*STATIONS-1:0] next_sent;
   logic [TRACKS-1:0] next_valid;
   logic [TRACKS-1:0][9:0] next_addr;
   logic [TRACKS-1:0][PHI_BITS-1:0] next_phi;
@@ -85,23 +80,15 @@ module pt_assign
   logic slot_clk;
 
   // Compress every station-pair difference of the crossing, for each choice of segments
+  // D4 and D3 follow from D5 at the slot, since abs(d) >> 5 and >> 6 both come from the same
+  // shift of 5 before it saturates at 15.
   always_comb begin
-    next_d4 = '0;
-    next_d3 = '0;
     for (int p = 0; p < PAIRS; p++) begin
       for (int c = 0; c < 4; c++) begin
         logic [PHI_BITS:0] d;
         d = {1'b0, segment_phi[2*second_station(p) + c%2]} - {1'b0, segment_phi[2*first_station(p) + c/2]};
         next_sign[p][c] = d[PHI_BITS];
         next_d5[p][c] = limited(d, 5, 4'd15);
-        for (int q = 0; q < 3; q++) begin
-          if (D4_PAIRS[q] == p) begin
-            next_d4[q][c] = 3'(limited(d, 5, 4'd7));
-          end
-          if (D3_PAIRS[q] == p) begin
-            next_d3[q][c] = 2'(limited(d, 6, 4'd3));
-          end
-        end
       end
     end
   end
@@ -119,8 +106,6 @@ module pt_assign
   always_ff @(posedge difference_clk) begin
     sign <= next_sign;
     d5 <= next_d5;
-    d4 <= next_d4;
-    d3 <= next_d3;
   end
 
   // Pick the class and the differences of each slot
@@ -136,8 +121,12 @@ module pt_assign
         field5[p] = {sign[p][combo[p]], d5[p][combo[p]]};
       end
       for (int q = 0; q < 3; q++) begin
-        field4[q] = {sign[D4_PAIRS[q]][combo[D4_PAIRS[q]]], d4[q][combo[D4_PAIRS[q]]]};
-        field3[q] = {sign[D3_PAIRS[q]][combo[D3_PAIRS[q]]], d3[q][combo[D3_PAIRS[q]]]};
+        logic [3:0] high;
+        logic [3:0] low;
+        high = d5[D4_PAIRS[q]][combo[D4_PAIRS[q]]];
+        low = d5[D3_PAIRS[q]][combo[D3_PAIRS[q]]];
+        field4[q] = {sign[D4_PAIRS[q]][combo[D4_PAIRS[q]]], high[3] ? 3'd7 : high[2:0]};
+        field3[q] = {sign[D3_PAIRS[q]][combo[D3_PAIRS[q]]], low[3] ? 2'd3 : low[2:1]};
       end
 
       case (slot_mask[t])
@@ -177,17 +166,8 @@ module pt_assign
     end
   end
 
-  // Find the segments spent by the tracks of the previous crossing
-  always_comb begin
-    for (int i = 0; i < 2 * STATIONS; i++) begin
-      spent[i] = 1'b0;
-      for (int j = 0; j < 2; j++) begin
-        spent[i] = spent[i] | (segment_near[i][j] & sent[2*(i/2)+j]);
-      end
-    end
-  end
-
-  // Send a slot whose track takes a new segment, at most one spent one and two others
+  // Send a slot whose track takes a new segment, at most one spent one and two others. A slot
+  // holds a sent muon when it is sent, or when its track takes two spent segments.
   always_comb begin
     for (int t = 0; t < TRACKS; t++) begin
       logic [STATIONS-1:0] taken_new;
@@ -195,21 +175,23 @@ module pt_assign
       logic [STATIONS-1:0] taken_other;
       for (int n = 0; n < STATIONS; n++) begin
         taken_new[n] = slot_mask[t][n] & segment_new[2*n + int'(slot_choice[t][n])];
-        taken_spent[n] = slot_mask[t][n] & spent[2*n + int'(slot_choice[t][n])];
-        taken_other[n] = slot_mask[t][n] & !spent[2*n + int'(slot_choice[t][n])];
+        taken_spent[n] = slot_mask[t][n] & segment_spent[2*n + int'(slot_choice[t][n])];
+        taken_other[n] = slot_mask[t][n] & !segment_spent[2*n + int'(slot_choice[t][n])];
       end
       next_valid[t] = slot_candidate[t] && |taken_new && $countones(taken_spent) <= 1
                       && $countones(taken_other) >= 2;
+      slot_sent[t] = next_valid[t] || (slot_candidate[t] && $countones(taken_spent) >= 2);
     end
   end
 
   // Mark the segments that this crossing's valid tracks take, besides the spent ones
+  // The next crossing reads them before the slot register is loaded again.
   always_comb begin
-    next_sent = spent;
+    segment_sent = segment_spent;
     for (int t = 0; t < TRACKS; t++) begin
       for (int n = 0; n < STATIONS; n++) begin
         if (next_valid[t] && slot_mask[t][n]) begin
-          next_sent[2*n + int'(slot_choice[t][n])] = 1'b1;
+          segment_sent[2*n + int'(slot_choice[t][n])] = 1'b1;
         end
       end
     end
@@ -238,11 +220,9 @@ module pt_assign
     if (!rst_n) begin
       pt_rd_addr <= '0;
       track_valid <= '0;
-      sent <= '0;
     end else begin
       pt_rd_addr <= next_addr;
       track_valid <= next_valid;
-      sent <= next_sent;
     end
   end
 

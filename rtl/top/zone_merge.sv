@@ -14,8 +14,11 @@ module zone_merge
   input  logic [2*STATIONS-1:0] seg_valid,
   input  logic [2*STATIONS-1:0][ZONES-1:0] seg_zone,
   input  logic [2*STATIONS-1:0][PHI_BITS-BIN_SHIFT-1:0] seg_bin,
+  input  logic [2*STATIONS-1:0] segment_new,
+  input  logic [2*STATIONS-1:0] segment_spent,
   output logic [TRACKS-1:0] slot_candidate,
   output logic [TRACKS-1:0][1:0] slot_zone,
+  output logic [TRACKS-1:0][1:0] slot_pattern,
   output logic [TRACKS-1:0][STATIONS-1:0] slot_mask,
   output logic [TRACKS-1:0][STATIONS-1:0] slot_choice
 );
@@ -24,6 +27,8 @@ module zone_merge
   localparam int PAIR = 2 * KEEP;
   localparam int ALL = ZONES * KEEP;
   localparam int ZONE_PAIRS = ZONES * (ZONES - 1) / 2;
+  localparam int BOUNDARIES = ZONES - 1;
+  localparam int SEGMENTS = 2 * STATIONS;
   localparam int BIN_BITS = PHI_BITS - BIN_SHIFT;
 
   function automatic int widest();
@@ -65,6 +70,38 @@ module zone_merge
     zone_pair = lower * (2 * ZONES - lower - 1) / 2 + upper - lower - 1;
   endfunction
 
+  // Describe abs(bin - key) as a thermometer (bit m is abs(d) <= m) from the ones' complement of
+  // a negative d, which is abs(d) - 1, so that only compares with constants follow the subtraction
+  function automatic logic [MAX_WIDTH:0] closeness(input logic [BIN_BITS-1:0] bin, input logic [KEY_BITS-1:0] key);
+    logic [BIN_BITS:0] distance;
+    logic [BIN_BITS:0] reach;
+    distance = {1'b0, bin} - {1'b0, key};
+    reach = distance[BIN_BITS] ? ~distance : distance;
+    for (int m = 0; m <= MAX_WIDTH; m++) begin
+      closeness[m] = distance[BIN_BITS] ? reach < (BIN_BITS+1)'(m) : reach <= (BIN_BITS+1)'(m);
+    end
+  endfunction
+
+  // Pick the window bit of one station under pattern s
+  function automatic logic in_window(input logic [MAX_WIDTH:0] bounded, input logic [1:0] pattern, input int station);
+    in_window = 1'b0;
+    for (int s = 0; s < STRAIGHT_PATTERNS; s++) begin
+      if (pattern == 2'(s)) begin
+        in_window = bounded[STRAIGHT_WIDTH[s][station]];
+      end
+    end
+  endfunction
+
+  // Tell whether at most one, and at least two, of the stations are marked
+  function automatic logic at_most_one(input logic [STATIONS-1:0] bits);
+    at_most_one = 1'b1;
+    for (int a = 0; a < STATIONS; a++) begin
+      for (int b = a + 1; b < STATIONS; b++) begin
+        at_most_one = at_most_one & !(bits[a] & bits[b]);
+      end
+    end
+  endfunction
+
   logic [PAIR-1:0][5:0] rank;
   logic [PAIR-1:0][KEY_BITS-1:0] key;
   logic [PAIR-1:0][STATIONS-1:0] mask;
@@ -84,63 +121,62 @@ module zone_merge
 
   logic [ALL-1:0][5:0] all_rank;
   logic [ALL-1:0][KEY_BITS-1:0] all_key;
-  logic [ALL-1:0] next_alive;
+  logic [ALL-1:0][1:0] all_pattern;
+  logic [ALL-1:0][SEGMENTS-1:0][MAX_WIDTH:0] bounded;
+  logic [ALL-1:0][SEGMENTS-1:0] matched;
+  logic [BOUNDARIES-1:0][KEEP-1:0][KEEP-1:0] next_neighbour;
   logic [ZONE_PAIRS-1:0][KEEP-1:0][KEEP-1:0] next_at_least;
 
-  logic [ALL-1:0] alive;
   logic [ALL-1:0] present;
+  logic [ALL-1:0][1:0] alive_pattern;
   logic [ALL-1:0][STATIONS-1:0] alive_mask;
   logic [ALL-1:0][STATIONS-1:0] alive_choice;
+  logic [BOUNDARIES-1:0][KEEP-1:0][KEEP-1:0] neighbour;
   logic [ZONE_PAIRS-1:0][KEEP-1:0][KEEP-1:0] at_least;
 
-  logic [ALL-1:0] kept;
+  logic [ALL-1:0] valid;
   logic [ALL-1:0][ALL-1:0] ahead;
+  logic [ALL-1:0] kept;
   logic [ALL-1:0][2:0] place;
   logic [TRACKS-1:0] next_candidate;
   logic [TRACKS-1:0][1:0] next_zone;
+  logic [TRACKS-1:0][1:0] next_pattern;
   logic [TRACKS-1:0][STATIONS-1:0] next_mask;
   logic [TRACKS-1:0][STATIONS-1:0] next_choice;
 
   assign rank = best_rank;
   assign key = best_key;
 
+  assign all_rank = {rank, held_rank};
+  assign all_key = {key, held_key};
+
+  // Measure every segment against every key, the held zones included
+  always_comb begin
+    for (int c = 0; c < ALL; c++) begin
+      all_pattern[c] = 2'(STRAIGHT_PATTERNS - 1) - all_rank[c][1:0];
+      for (int i = 0; i < SEGMENTS; i++) begin
+        bounded[c][i] = closeness(seg_bin[i], all_key[c]);
+      end
+    end
+  end
+
   // Match the candidates of this zone pair against the crossing's segments
   always_comb begin
     for (int c = 0; c < PAIR; c++) begin
       logic [1:0] zone;
-      logic [1:0] pattern;
-      logic [1:0] matched;
-      logic [1:0][MAX_WIDTH:0] bounded;
+      logic [1:0] hit;
       logic closer;
 
       zone = {!lower_pair, 1'(c / KEEP)};
-      pattern = 2'(STRAIGHT_PATTERNS - 1) - rank[c][1:0];
       for (int n = 0; n < STATIONS; n++) begin
-
-        // Describe abs(d) as a thermometer (bounded[m] is abs(d) <= m) from the ones' complement
-        // of a negative d, which is abs(d) - 1, so that only compares with constants follow the
-        // subtraction
         for (int i = 0; i < 2; i++) begin
-          logic [BIN_BITS:0] distance;
-          logic [BIN_BITS:0] reach;
-          distance = {1'b0, seg_bin[2*n+i]} - {1'b0, key[c]};
-          reach = distance[BIN_BITS] ? ~distance : distance;
-          for (int m = 0; m <= MAX_WIDTH; m++) begin
-            bounded[i][m] = distance[BIN_BITS] ? reach < (BIN_BITS+1)'(m) : reach <= (BIN_BITS+1)'(m);
-          end
-          matched[i] = 1'b0;
-          for (int s = 0; s < STRAIGHT_PATTERNS; s++) begin
-            if (pattern == 2'(s)) begin
-              matched[i] = bounded[i][STRAIGHT_WIDTH[s][n]];
-            end
-          end
-          matched[i] = matched[i] && seg_valid[2*n+i] && seg_zone[2*n+i][zone];
+          hit[i] = in_window(bounded[PAIR+c][2*n+i], all_pattern[PAIR+c], n) && seg_valid[2*n+i] && seg_zone[2*n+i][zone];
         end
 
         // Take segment 1 only when it is strictly closer
-        closer = |(bounded[1] & ~bounded[0]);
-        mask[c][n] = |matched;
-        choice[c][n] = matched[1] && (!matched[0] || closer);
+        closer = |(bounded[PAIR+c][2*n+1] & ~bounded[PAIR+c][2*n]);
+        mask[c][n] = |hit;
+        choice[c][n] = hit[1] && (!hit[0] || closer);
       end
     end
   end
@@ -162,9 +198,6 @@ module zone_merge
     held_choice <= choice;
   end
 
-  assign all_rank = {rank, held_rank};
-  assign all_key = {key, held_key};
-
   // Compare ranks across zones
   always_comb begin
     for (int a = 0; a < ZONES; a++) begin
@@ -178,31 +211,44 @@ module zone_merge
     end
   end
 
-  // Remove a candidate that a neighbouring zone holds within one bin and ahead of it
+  // Mark the segments that each of the twelve matches in its own zone
   always_comb begin
     for (int c = 0; c < ALL; c++) begin
-      logic removed;
-      removed = 1'b0;
-      for (int d = 0; d < ALL; d++) begin
-        logic [KEY_BITS-1:0] apart;
-        logic near;
-        logic beats;
+      for (int i = 0; i < SEGMENTS; i++) begin
+        matched[c][i] = in_window(bounded[c][i], all_pattern[c], i / 2) && seg_valid[i] && seg_zone[i][c/KEEP];
+      end
+    end
+  end
 
-        // Take the keys as near when their difference, modulo 128, is -1, 0 or 1
-        apart = all_key[c] - all_key[d];
-        near = apart[KEY_BITS-1:1] == '0 || apart == '1;
-        if (d / KEEP == c / KEEP + 1) begin
-          beats = !next_at_least[zone_pair(c / KEEP, d / KEEP)][c % KEEP][d % KEEP];
-        end else if (c / KEEP == d / KEEP + 1) begin
-          beats = next_at_least[zone_pair(d / KEEP, c / KEEP)][d % KEEP][c % KEEP];
-        end else begin
-          beats = 1'b0;
-        end
-        if (all_rank[d] != 6'd0 && near && beats) begin
-          removed = 1'b1;
+  // Find the pairs of neighbouring zones that hold one muon: keys within one bin, or every
+  // segment that one of them matches lies in a window of the other under the wider pattern
+  always_comb begin
+    for (int a = 0; a < BOUNDARIES; a++) begin
+      for (int i = 0; i < KEEP; i++) begin
+        for (int j = 0; j < KEEP; j++) begin
+          int lower;
+          int upper;
+          logic [KEY_BITS-1:0] apart;
+          logic [1:0] wider;
+          logic lower_held;
+          logic upper_held;
+
+          lower = KEEP * a + i;
+          upper = KEEP * (a + 1) + j;
+
+          // Take the keys as near when their difference, modulo 128, is -1, 0 or 1
+          apart = all_key[lower] - all_key[upper];
+
+          wider = (all_pattern[lower] > all_pattern[upper]) ? all_pattern[lower] : all_pattern[upper];
+          lower_held = 1'b1;
+          upper_held = 1'b1;
+          for (int x = 0; x < SEGMENTS; x++) begin
+            lower_held = lower_held & (!matched[lower][x] | (seg_valid[x] & in_window(bounded[upper][x], wider, x / 2)));
+            upper_held = upper_held & (!matched[upper][x] | (seg_valid[x] & in_window(bounded[lower][x], wider, x / 2)));
+          end
+          next_neighbour[a][i][j] = apart[KEY_BITS-1:1] == '0 || apart == '1 || lower_held || upper_held;
         end
       end
-      next_alive[c] = all_rank[c] != 6'd0 && !removed;
     end
   end
 
@@ -219,10 +265,8 @@ module zone_merge
 
   always_ff @(posedge alive_clk) begin
     if (!rst_n) begin
-      alive <= '0;
       present <= '0;
     end else begin
-      alive <= next_alive;
       for (int c = 0; c < ALL; c++) begin
         present[c] <= all_rank[c] != 6'd0;
       end
@@ -230,49 +274,79 @@ module zone_merge
   end
 
   always_ff @(posedge alive_clk) begin
+    alive_pattern <= all_pattern;
     alive_mask <= {mask, held_mask};
     alive_choice <= {choice, held_choice};
+    neighbour <= next_neighbour;
     at_least <= next_at_least;
   end
 
-  // Remove a candidate that shares a matched segment with a candidate of another zone ahead of it.
-  // Every present candidate takes part, so one removed by a neighbour can still remove another.
+  // Find the valid candidates: a new segment, at most one spent and two that are not
+  always_comb begin
+    for (int c = 0; c < ALL; c++) begin
+      logic [STATIONS-1:0] taken_new;
+      logic [STATIONS-1:0] taken_spent;
+      logic [STATIONS-1:0] taken_other;
+      for (int n = 0; n < STATIONS; n++) begin
+        taken_new[n] = alive_mask[c][n] & segment_new[2*n + int'(alive_choice[c][n])];
+        taken_spent[n] = alive_mask[c][n] & segment_spent[2*n + int'(alive_choice[c][n])];
+        taken_other[n] = alive_mask[c][n] & !segment_spent[2*n + int'(alive_choice[c][n])];
+      end
+      valid[c] = |taken_new && at_most_one(taken_spent) && !at_most_one(taken_other);
+    end
+  end
+
+  // Order the twelve: valid first, then by rank, then lower zone, then the order of a zone's best three
+  always_comb begin
+    for (int c = 0; c < ALL; c++) begin
+      for (int d = 0; d < ALL; d++) begin
+        logic by_rank;
+        if (d / KEEP == c / KEEP) begin
+          by_rank = d < c;
+        end else if (d / KEEP < c / KEEP) begin
+          by_rank = at_least[zone_pair(d / KEEP, c / KEEP)][d % KEEP][c % KEEP];
+        end else begin
+          by_rank = !at_least[zone_pair(c / KEEP, d / KEEP)][c % KEEP][d % KEEP];
+        end
+        ahead[c][d] = (valid[d] && !valid[c]) || (valid[d] == valid[c] && by_rank);
+      end
+    end
+  end
+
+  // Remove a candidate that a candidate of another zone ahead of it takes as the same muon: a
+  // neighbour found above, or one that shares a matched segment. Every present candidate takes
+  // part, so one that is removed can still remove another.
   always_comb begin
     for (int c = 0; c < ALL; c++) begin
       logic removed;
       removed = 1'b0;
       for (int d = 0; d < ALL; d++) begin
         logic shared;
-        logic beats;
+        logic near;
         shared = |(alive_mask[c] & alive_mask[d] & ~(alive_choice[c] ^ alive_choice[d]));
-        if (d / KEEP < c / KEEP) begin
-          beats = at_least[zone_pair(d / KEEP, c / KEEP)][d % KEEP][c % KEEP];
-        end else if (d / KEEP > c / KEEP) begin
-          beats = !at_least[zone_pair(c / KEEP, d / KEEP)][c % KEEP][d % KEEP];
+        if (d / KEEP == c / KEEP + 1) begin
+          near = neighbour[c / KEEP][c % KEEP][d % KEEP];
+        end else if (c / KEEP == d / KEEP + 1) begin
+          near = neighbour[d / KEEP][d % KEEP][c % KEEP];
         end else begin
-          beats = 1'b0;
+          near = 1'b0;
         end
-        if (present[d] && shared && beats) begin
+        if (d / KEEP != c / KEEP && present[d] && ahead[c][d] && (shared || near)) begin
           removed = 1'b1;
         end
       end
-      kept[c] = alive[c] && !removed;
+      kept[c] = present[c] && !removed;
     end
   end
 
-  // Order the remaining candidates
+  // Place the remaining candidates in that order
   always_comb begin
     for (int c = 0; c < ALL; c++) begin
+      logic [ALL-1:0] leading;
       for (int d = 0; d < ALL; d++) begin
-        if (d / KEEP == c / KEEP) begin
-          ahead[c][d] = kept[d] && d < c;
-        end else if (d / KEEP < c / KEEP) begin
-          ahead[c][d] = kept[d] && at_least[zone_pair(d / KEEP, c / KEEP)][d % KEEP][c % KEEP];
-        end else begin
-          ahead[c][d] = kept[d] && !at_least[zone_pair(c / KEEP, d / KEEP)][c % KEEP][d % KEEP];
-        end
+        leading[d] = kept[d] && ahead[c][d];
       end
-      place[c] = count_ahead(ahead[c]);
+      place[c] = count_ahead(leading);
     end
   end
 
@@ -280,12 +354,14 @@ module zone_merge
     for (int p = 0; p < TRACKS; p++) begin
       next_candidate[p] = 1'b0;
       next_zone[p] = '0;
+      next_pattern[p] = '0;
       next_mask[p] = '0;
       next_choice[p] = '0;
       for (int c = 0; c < ALL; c++) begin
         if (kept[c] && place[c] == 3'((1 << p) - 1)) begin
           next_candidate[p] = 1'b1;
           next_zone[p] = next_zone[p] | 2'(c / KEEP);
+          next_pattern[p] = next_pattern[p] | alive_pattern[c];
           next_mask[p] = next_mask[p] | alive_mask[c];
           next_choice[p] = next_choice[p] | alive_choice[c];
         end
@@ -313,6 +389,7 @@ module zone_merge
 
   always_ff @(posedge slot_clk) begin
     slot_zone <= next_zone;
+    slot_pattern <= next_pattern;
     slot_mask <= next_mask;
     slot_choice <= next_choice;
   end

@@ -54,7 +54,9 @@ module zone_path
   logic [SEGMENTS-1:0][PHI_BITS-1:0] crossing_phi;
   logic [SEGMENTS-1:0][THETA_BITS-1:0] crossing_theta;
   logic [SEGMENTS-1:0] crossing_new;
-  logic [SEGMENTS-1:0][1:0] crossing_near;
+  logic [SEGMENTS-1:0] crossing_spent;
+  logic [SEGMENTS-1:0] next_spent;
+  logic [SEGMENTS-1:0] segment_sent;
 
   logic [1:0][STATIONS-1:0][PHI_BINS-1:0] image;
   logic [1:0][STATIONS-1:0][PHI_BINS-1:0] new_image;
@@ -69,8 +71,10 @@ module zone_path
   logic [1:0][2:0][KEY_BITS-1:0] best_key;
   logic [TRACKS-1:0] slot_candidate;
   logic [TRACKS-1:0][1:0] slot_zone;
+  logic [TRACKS-1:0][1:0] slot_pattern;
   logic [TRACKS-1:0][STATIONS-1:0] slot_mask;
   logic [TRACKS-1:0][STATIONS-1:0] slot_choice;
+  logic [TRACKS-1:0] slot_sent;
   logic [TRACKS-1:0] track_valid;
   logic [TRACKS-1:0][PHI_BITS-1:0] track_phi;
   logic [TRACKS-1:0][THETA_BITS-1:0] track_theta;
@@ -177,7 +181,48 @@ module zone_path
     end
   end
 
-  // Hold phi and theta for the differences and the track fields, edges 18 to 20
+  // Spend the segments of this crossing that the previous crossing sent on, or that fit every
+  // segment of one of its slots that holds a sent muon
+  // The slot register and the crossing register still hold the previous crossing here, and
+  // its pT stage gives the segments and the slots that it sent before either is loaded again.
+  always_comb begin
+    for (int i = 0; i < SEGMENTS; i++) begin
+      logic covered;
+      covered = 1'b0;
+      for (int t = 0; t < TRACKS; t++) begin
+        logic seen;
+        logic fits;
+        seen = match_zone[i][slot_zone[t]]
+               || (slot_zone[t] != 2'd0 && match_zone[i][slot_zone[t] - 2'd1])
+               || (slot_zone[t] != 2'(ZONES - 1) && match_zone[i][slot_zone[t] + 2'd1]);
+        fits = 1'b1;
+        for (int n = 0; n < STATIONS; n++) begin
+          logic [BIN_BITS:0] apart;
+          logic [BIN_BITS-1:0] distance;
+          logic [4:0] limit;
+          apart = {1'b0, match_bin[i]} - {1'b0, crossing_phi[2*n + int'(slot_choice[t][n])][PHI_BITS-1:BIN_SHIFT]};
+          distance = apart[BIN_BITS] ? BIN_BITS'(-apart) : apart[BIN_BITS-1:0];
+          limit = 5'd1;
+          for (int s = 0; s < STRAIGHT_PATTERNS; s++) begin
+            if (slot_pattern[t] == 2'(s) && n != i / 2) begin
+              limit = 5'(STRAIGHT_WIDTH[s][n] + STRAIGHT_WIDTH[s][i / 2]);
+            end
+          end
+          if (slot_mask[t][n] && distance > BIN_BITS'(limit)) begin
+            fits = 1'b0;
+          end
+        end
+        if (slot_sent[t] && seen && fits) begin
+          covered = 1'b1;
+        end
+      end
+      next_spent[i] = match_valid[i] && (covered || (match_near[i][0] && segment_sent[2*(i/2)])
+                                                  || (match_near[i][1] && segment_sent[2*(i/2)+1]));
+    end
+  end
+
+  // Hold phi and theta for the differences and the track fields, and the spent segments for the
+  // merge and the pT stage, edges 18 to 20
   assign crossing_enable = first[17] | !rst_n;
 
   clock_gate u_crossing_gate (
@@ -188,10 +233,17 @@ module zone_path
   );
 
   always_ff @(posedge crossing_clk) begin
+    if (!rst_n) begin
+      crossing_spent <= '0;
+    end else begin
+      crossing_spent <= next_spent;
+    end
+  end
+
+  always_ff @(posedge crossing_clk) begin
     crossing_phi <= match_phi;
     crossing_theta <= match_theta;
     crossing_new <= match_new;
-    crossing_near <= match_near;
   end
 
   zone_image #(.ENABLE_BLOCKS(4)) u_zone_image (
@@ -247,8 +299,11 @@ module zone_path
     .seg_valid(match_valid),
     .seg_zone(match_zone),
     .seg_bin(match_bin),
+    .segment_new(crossing_new),
+    .segment_spent(crossing_spent),
     .slot_candidate(slot_candidate),
     .slot_zone(slot_zone),
+    .slot_pattern(slot_pattern),
     .slot_mask(slot_mask),
     .slot_choice(slot_choice)
   );
@@ -266,7 +321,9 @@ module zone_path
     .segment_phi(crossing_phi),
     .segment_theta(crossing_theta),
     .segment_new(crossing_new),
-    .segment_near(crossing_near),
+    .segment_spent(crossing_spent),
+    .segment_sent(segment_sent),
+    .slot_sent(slot_sent),
     .pt_rd_en(pt_rd_en),
     .pt_rd_addr(pt_rd_addr),
     .track_valid(track_valid),
