@@ -786,3 +786,55 @@ of the bench's zone-boundary cases: word a gives phi bin a and zone min(3, a/20)
        slot is valid in n+2.
      - Bench: muon left out by full slots; new muon beside the stations of
        a sent one (the case that the rules leave).
+
+Faults found in release 2.3
+---------------------------
+
+Three faults in the function of release 2.3 were found by working cases through the specification
+and were seen on the RTL. Two come from the merge's rule that took candidates of neighbouring zones
+as one muon only when their keys lay within one bin or they shared a segment, which the top did
+not apply to the tracks of the previous crossing. The third comes from ranking candidates before
+their validity is known. Release 2.4 carries the fixes into the top. The cases use the same
+coordinate words as F5 to F7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F8
+     - A muon at key 40 gives stations 1 and 3 four layers (half-strips 41,
+       40, 40, 38) and stations 2 and 4 six. Zone 1 finds stations 1 and 3
+       at key 38, the lowest of their run, and zone 2 stations 2 and 4 at
+       key 40, two bins apart with no shared segment, so two valid tracks
+       are sent.
+     - high
+     - The merge also takes two candidates of neighbouring zones as one
+       muon when every segment that matches one of them lies in a window
+       of the other under the wider of their patterns.
+     - Bench: ``test=cases``, one muon seen by two zones two keys apart.
+   * - F9
+     - A muon at key 60 sends stations 2 and 3 in crossing n (zone 2, sent)
+       and stations 1 and 4 in n+1, in zone 3 alone. Both are new and
+       neither is spent, so the muon is sent again from zone 3.
+     - high
+     - A segment that fits every segment of a slot of the previous crossing
+       that holds a sent muon, seen in that slot's zone or a neighbour, is
+       spent, new or not. A slot whose candidate takes two spent segments
+       carries the muon on.
+     - Bench: one muon over two crossings, in both stations orders.
+   * - F10
+     - Muons X1 to X3 are sent in crossing n-1. In n+1 each has one old,
+       spent station and one new one (U = 43), as has a new muon M, whose
+       old station no track took. The slots go by U and lower zone to X1 to
+       X3, which are sent invalid, and M is never sent.
+     - high
+     - The merge finds the validity of every candidate and orders valid
+       ones first, for removal and for the slots. The best three of a zone
+       are still chosen by U, before validity is known (specification,
+       Sent tracks).
+     - Bench: valid muon behind three invalid slots.

@@ -34,9 +34,13 @@ release      commit                  run              change
                                                       (see Tracks below); new layouts of both
                                                       levels, smaller outlines; views with the
                                                       levels' OCV in their checks
-2.3          see the README          ``release_2_3``  tracks valid by the segments that sent
-                                                      tracks took (see Tracks below); new
+2.3          ``75d2509``             none             not released: tracks valid by the
+                                                      segments that sent tracks took; new
                                                       layout of the top; partition of 2.2
+2.4          see the README          ``release_2_4``  valid candidates first, one track for a
+                                                      muon at a zone boundary in one crossing
+                                                      or two (see Tracks below); new layout of
+                                                      the top; partition of 2.2
 ============ ======================= ================ =========================================
 
 Release 1.1 keeps the 1.0 outline, pins, pin order, clock tree and the place of every 1.0
@@ -76,11 +80,11 @@ smaller netlist (Outline and pins below), so the chip's floorplan must take the 
 keep each level's on-chip variation in their checks, so at the same layout they read tighter
 than those of 2.1, by 0.05 to 0.10 ns at ff and 0.15 to 0.25 ns at ss on the partition's inputs.
 
-Release 2.3 changes the top's track finding alone (Tracks below) and builds the top again from
-synthesis. The partition is that of 2.2 byte for byte: its layout, LEF, GDS, netlist and timing
-views. The top keeps the outline, pins, floorplan and every port, register, reset value and cycle
-of latency of 2.2, so its LEF keeps the same pins and obstructions, while its GDS, netlist,
-Liberty and SPEF replace those of 2.2.
+Releases 2.3 and 2.4 change the top's track finding alone (Tracks below) and build the top again
+from synthesis. The partition is that of 2.2 byte for byte: its layout, LEF, GDS, netlist and
+timing views. The top keeps the outline, pins, floorplan and every port, register, reset value
+and cycle of latency of 2.2, so its LEF keeps the same pins and obstructions, while its GDS,
+netlist, Liberty and SPEF replace those of the release before.
 
 Views
 -----
@@ -338,28 +342,25 @@ is that of 2.0, and only the top's clock tree and repair cells differ. The equiv
 proves the routed top of 2.1 equal to that of 2.0 with every register paired (``make
 release-2-1-equivalence``), so no register, reset value, port or cycle of latency differs.
 
-Releases 2.2 and 2.3 read ``REVISION`` 1 as well, and cannot be told from 2.1 or from each other
+Releases 2.2 to 2.4 read ``REVISION`` 1 as well, and cannot be told from 2.1 or from each other
 by register. No register, reset value, port or cycle of latency differs, but the tracks do (Tracks
 below).
 
 Tracks
 ------
 
-Release 2.3 sends a muon once, in the first crossing in which one of its candidates takes a new
-segment and finds a slot (specification, New flag, Segment match and Sent tracks). The top
-remembers which segments the tracks of the previous crossing took, so a muon whose first stations
-came alone or found no free slot is still sent, and one whose segment crosses into a neighbouring
-zone as its layers arrive is not sent again. A new muon whose candidate also takes two stretched
-stations of an older muon that was sent is not sent. The specification lists this case and the
-others that the rules leave, under Sent tracks.
+The top sends a muon once, in the first crossing in which one of its candidates is valid and
+finds a slot, whether its stations arrive in one crossing or over two (specification, Best three
+and merge, Segment match and Sent tracks). Valid candidates take the slots first, so a slot is
+sent invalid only when fewer than three valid candidates remain. Two candidates of neighbouring
+zones whose segments lie in each other's windows are sent as one track, and the stations of a
+sent muon that arrive a crossing later, in any zone, are spent and send nothing. The
+specification lists the cases that these rules leave, under Sent tracks.
 
-Release 2.2 could lose a muon whose first stations came alone or found no slot, and could send a
-muon twice when one of its segments crossed a zone boundary. Releases 1.0 to 2.1 could send a
-muon whose layers or stations arrive over two or three crossings in each of them, could send one
-muon seen by two zones through different stations as two tracks that share a segment, and could
-lose a new track to the stretched copies of older muons. If your system counted on the repeats,
-for example by taking a track only when it came twice, it must take every valid track at once. A
-slot that holds a stretched copy is still sent as invalid, as before.
+Releases 1.0 to 2.3 send some muons twice and lose others (design review, F1 to F10). If your
+system counted on repeated tracks, for example by taking a track only when it came twice, it
+must take every valid track at once. A slot that holds no valid track is sent as 0, as in every
+release.
 
 SRAM figures
 ------------
