@@ -260,8 +260,10 @@ Candidate c is removed by a candidate d of another zone that is ahead of it
 when either of these holds:
 
 * d lies in a neighbouring zone (zone number one higher or lower), and their
-  keys are at most one bin apart, or every segment that matches one of the two
-  lies in a window of the other under the wider of their two patterns.
+  keys are at most one bin apart, or every segment that matches c lies in a
+  window of d, or every segment that matches d lies in a window of c, under
+  the wider of their two patterns (the higher pattern number). Zones 0 and 3
+  are not neighbours.
 * c and d share a segment: for some station, both match a segment of that
   station and take the same one, as Segment match below defines for a slot.
 
