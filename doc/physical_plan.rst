@@ -589,107 +589,55 @@ SRAM clock gating is not part of the targets: both memory views charge the same 
 on every edge, selected or not, so any gain there would rest on the view alone. If it is done,
 it is reported apart as an estimate.
 
-What release 2.0 built
-~~~~~~~~~~~~~~~~~~~~~~
+Layout
+------
 
-The figures are those of run ``release_2_0``; the steps are in the recovery runs
-(``runs/recovery_2.rst``) and the release record.
+This section describes the layouts of release 2.4: the partition of 2.2 and the top built from
+its synthesis. The figures are those of run ``release_2_4_record``, and the steps of each
+release are in ``runs/``.
 
-* R1 and R2: sign-off wants a buffer between every port and its logic, a partition counting as
-  logic, so the top keeps one buffer at each hit pin and drops only the repeaters behind it. The
-  partition's port buffer on each hit is a delay cell (``dlygate4sd3_1``) at the pin, held from
-  repair, which also pads hold. Clocking the capture registers early was dropped, because the
-  history registers copy them with no logic between. The hits budget minimum is -0.15 ns.
-* R3: the gates hold ``select_pair``, the middle and final candidates of the partition, and at
-  the top the zone_merge alive and slot registers, the pT differences, the coordinate tables'
-  held address and the control read data. ``current_rank``, ``item_*``, ``group_*`` and
-  ``best_*`` load every cycle at full rate and stay ungated.
-* R4: the partition is synthesized at high effort (3% fewer cells); the top stays at medium,
-  which gave fewer cells with the new partition's views. Every register stays kept.
-* R5: the partition's rank logic counts layers, and the top's zone_match rank, zone_merge key
-  distance and zone_image upper bank were rewritten with the same results at their ports.
-* R6: three placements without the placer's own buffers left the top's route over capacity, so
-  the buffers stay.
-* R7: 330 spares in the partition and 460 at the top, made by the flow.
+Partition
+~~~~~~~~~
 
-The partition is 489.90 x 976.48 um and the top 2,040.56 x 2,521.44 um. Standard-cell power of
-both levels is 31.22 mW against 50.01 mW in 1.2; the partition places 20,707 cells and the top
-34,093, spares apart. The cells by unit and the floorplan's sizing earlier in this plan give the
-figures of 1.0 to 1.2 where they are not restated here.
+* The partition keeps one held bit a key for the new flag and synthesizes to 17,346 cells at
+  high effort. Its outline, sized from the netlist at 50%, is 474.72 x 946.56 um, and the top's,
+  sized from four partitions, 1,979.84 x 2,488.80 um.
+* Each hit input has a delay cell (``dlygate4sd3_1``) at its pin, held from repair, which is the
+  port's buffer and pads its hold. The hits' budget minimum is -0.15 ns.
+* Its clock gates hold ``select_pair`` and the middle and final candidates. ``current_rank``
+  loads every cycle at full rate and stays ungated. It carries 330 spares in 15 clusters.
+* Setup at ss is +2.030 ns, hold +0.108 ns, and the static drop 0.030%.
 
-Release 2.1
------------
+Top
+~~~
 
-Release 2.1 keeps the RTL and the partition of 2.0, the top's outline, pins, floorplan,
-synthesis and placement, and builds the top again from its clock tree on. The figures are those
-of run ``release_2_1``, and the steps are in runs ``top_budget_1`` to ``top_budget_4``.
-
-* The top honours every port budget of the partition by construction (Port budgets above). Its
-  least margin is +0.026 ns, on the hits' minimum at ss.
-* The top's clock tree is built from ``clkbuf`` and ``clkinv`` of sizes 2 to 16, as the
-  partition's is, and three ``clkdlybuf4s25_2`` delay stages bring the mean arrival at the top's
-  registers to 5.03 ns at ss. Its 443 cells replace 607 in 2.0, of which 602 were general
-  buffers and inverters, 48 of them of size 1. Insertion is 5.028 to 5.455 ns at ss and skew
-  0.406, 0.202 and 0.150 ns at ss, tt and ff. The top's worst setup path of 2.0, the
-  ``u_coord_ram1`` read launched on the falling edge into ``u_ctl_regs.access_rdata[31]``
-  (+1.599 ns), is no longer among its five worst.
-* The budgets ask for 244 hold and delay cells at the top where 2.0 had 19. Of the 205 hold
-  buffers, 118 pad the segments from the partitions to the coordinate tables' capture registers,
-  which the segments' minimum with its allowance for the shared clock path now governs, 41 pad
-  paths into the zone logic and 21 pad the partitions' scan and reset inputs. The top places
-  34,321 cells, spares apart, 228 more than in 2.0. Its
-  standard cells draw 8.155 mW against 8.309 mW, since the clock cells' tree draws less.
-* Setup at ss is +1.230 ns at the top and +1.228 ns flat, against +1.599 and +1.598 ns in 2.0.
-  The worst path now runs from ``u_zone_select.best_key`` through the zone_merge adder chain.
-* The partition and its views are byte-equal to 2.0's, its figures unchanged.
-
-The partition is 489.90 x 976.48 um with its ``clk`` pin at the middle of its north edge, and the
-top 2,040.56 x 2,521.44 um with ``clk`` on met2 at x = 1,020.51 um on the south edge, as in 2.0.
-
-Release 2.2
------------
-
-Release 2.2 changes the track finding of both levels (specification, New flag to Segment match)
-and builds both from synthesis with the flow of 2.1. The figures are those of run
-``release_2_2_record``, and the steps are in ``runs/build_2_2.rst``.
-
-* The partition keeps one held bit a key in place of the previous crossing's counts and
-  synthesizes to 17,346 cells against 18,728. Its outline, sized from the netlist at 50%, is now
-  474.72 x 946.56 um, and the top's, sized from four partitions, 1,979.84 x 2,488.80 um.
-* The top's new image, the window logic of the new flags and the shared-segment merge take its
-  synthesis from 27,917 to 37,907 cells. Two changes keep the track finding inside the cycle:
-  the straightness enables are copied for each zone and block of 20 keys, since one register
-  drove every key through 4.2 ns of buffers, and the slot order counts the candidates ahead of
-  each only up to three, with a tree of pairs in place of an adder.
+* The top keeps one buffer at each hit pin of a partition. Its clock gates hold the zone_merge
+  held, alive and slot registers, the pT differences, the coordinate tables' held address and
+  the control read data; ``item_*``, ``group_*`` and ``best_*`` load every cycle at full rate.
+  It carries 460 spares in 20 clusters.
+* The clock tree is built from ``clkbuf`` and ``clkinv`` of sizes 2 to 16, and three
+  ``clkdlybuf4s25_2`` stages bring the mean arrival at the top's registers near 5.0 ns at ss.
+  Hold and delay cells honour the partition's port budgets, most of them on the segments from
+  the partitions to the coordinate tables' capture registers.
 * The six partition settings registers (``pattern_en``, ``min_layers``) are moved after global
-  placement over the middle of the partition row, 4 um above its north edge. Placement, which
-  does not see the budgets, put them by the control port 850 um away, and the control inputs of
-  the far partitions then missed their 2.2 ns budget by up to 0.195 ns.
-* Setup at ss is +1.588 ns at the top and +2.030 ns in the partition, hold +0.080 and +0.108 ns.
-  Every port budget is honoured, the least margin being +0.060 ns on the hits' minimum.
-  Insertion is 5.180 to 5.556 ns at ss and skew 0.358 ns. Global routing leaves 1 gcell edge
-  over the adjusted capacity, with free tracks.
-* Power is 94.707 mW for the top with its partitions and SRAMs (94.462 mW in 2.1), and 5.476 mW
-  for one partition (5.728 mW). The static drop is 0.221% at the top and 0.030% in the partition.
-
-Release 2.3
------------
-
-Release 2.3 changes the top's track finding (specification, Straightness patterns and Sent
-tracks) and builds the top again from synthesis with the flow of 2.2. The partition is that of
-2.2. The figures are those of run ``release_2_3_record``, and the steps are in
-``runs/build_2_3.rst``.
-
+  placement over the middle of the partition row, 4 um above its north edge, since placement,
+  which does not see the budgets, put them by the control port 850 um away.
+* The straightness enables are copied for each zone and block of 20 keys, since one register
+  would drive every key through a deep buffer tree, and the slot order counts the candidates
+  ahead of each only up to three, with a tree of pairs in place of an adder.
 * The top compares each old segment's phi bin with those of the previous crossing at edge 16,
-  where the match register still holds them, and carries only the new flags and the match bits
-  to the pT stage. A comparison by key in the coordinate stage had to carry the keys and their
-  match bits through both delay-line entries, and the top's 11 ``clk`` chains would have held
-  408 flops each, over the limit of 400.
-* The fresh flag widens the rank of the items, the group lists and the merge by one bit. The
-  top synthesizes to 39,205 cells against 37,907, and its ``clk`` chains hold 4,389 flops, the
-  longest 399.
-* Setup at ss is +1.420 ns at the top, hold +0.088 ns in function mode and +0.058 ns in shift
-  mode. Every port budget is honoured, the least margin being +0.059 ns on the hits' minimum.
-  Insertion is 5.027 to 5.393 ns at ss and skew 0.348 ns. Global routing leaves 54 gcell edges
-  over the adjusted capacity, each with free tracks.
-* Power is 95.521 mW for the top with its partitions and SRAMs, and the static drop 0.221%.
+  where the match register still holds them. At edge 17 it finds the spent segments from the
+  previous crossing's sent segments and slots, which the slot and crossing registers still hold
+  then, and carries one spent bit a segment to the merge and the pT stage. The merge registers
+  one bit for each pair of candidates of neighbouring zones at edge 18 and finds every
+  candidate's validity from the spent bits before it orders them. D4 and D3 of the pT address
+  follow from D5 at the slot. The top's 11 ``clk`` chains hold 4,358 flops, the longest 397,
+  where chains of 400 allow 4,400.
+* The top synthesizes to 46,004 cells. Setup at ss is +1.178 ns, on the segment match of zones
+  0 and 1, and hold +0.085 ns in function mode and +0.084 ns in shift mode. Every port budget is
+  honoured, the least margin being +0.049 ns on the hits' minimum. Insertion is 5.150 to 5.456 ns
+  at ss and skew 0.291 ns, and the mean arrival at the top's port registers 5.114 ns. Global
+  routing leaves 154 gcell edges over the capacity that the layer adjustments leave, each with
+  free tracks, and detailed routing ends with no violation.
+* Power is 95.583 mW for the top with its partitions and SRAMs on the workload, and 5.479 mW for
+  one partition. The static drop is 0.221% at the top and 0.030% in the partition.
