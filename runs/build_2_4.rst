@@ -1,5 +1,5 @@
-Runs old_rtl_bench_2_4, top_24 and release_2_4_record: release 2.4
-====================================================================
+Runs old_rtl_bench_2_4, top_24, release_2_4_record and mut24: release 2.4
+=========================================================================
 
 Release 2.4 changes the top's RTL only (specification, Best three and merge and Sent tracks;
 design review, F8 to F10). The partition's RTL, layout and views are those of 2.2, byte for
@@ -97,3 +97,36 @@ run                 setup (ss)   hold        least budget  power    top mutants 
 release_2_3_record  +1.420 ns    +0.058 ns   +0.059 ns     95.521   25 of 30    39,205
 release_2_4_record  +1.178 ns    +0.084 ns   +0.049 ns     95.583   25 of 30    46,004
 =================== ============ =========== ============= ======== =========== ========
+
+mut24: the two survivors caught by hand
+---------------------------------------
+
+The zone window sweep now holds a valid competitor, a new muon of stations 1 and 4 under
+straightness pattern 3 (U = 40), in a zone that is no neighbour of the cases. A case that sees its
+new window bit (E = F = 1, U of 40 or more, lower zone) ranks ahead of it and one that loses the
+bit (U of 15 or less) behind it, and both are valid, so the slot order shows the bit again. The
+competitor alternates between two places that do not fit each other, so that the spent rule never
+takes it. The sweep runs with its cases in zones 0 and 1 against zone 3, and in zones 2 and 3
+against zone 0. A new sweep of the window rule (commit ``c74c929``) draws bent muons under all four
+patterns at each boundary of neighbouring zones, in every place of the best three, with segments
+of other muons in the same stations, and checks every crossing against the model::
+
+  zone windows 0 and 1: 1920 of 1920 cases ahead of the competitor in zone 3, 1920 due
+  window rule 0 and 1: 288 cases decided at the window edge, 288 as drawn, 6 of 6 places, 0 not drawn
+
+Both survivors of ``release_2_4_record`` were planted by hand in copies of the RTL, and the bench
+of commit ``c74c929``, built in Verilator, fails on each (``test=cases``)::
+
+  mutant 23: ERROR sweep of windows in zones 0 and 1: 4 mismatching cycles, first at edge 23399 (cycle 1451)
+  mutant 24: ERROR sweep of the window rule, zones 0 and 1: 6 mismatching cycles, first at edge 31128 (cycle 1317)
+
+On the unchanged RTL every run of the bench passes. Sign-off's bench, coverage and mutant checks
+on commit ``c74c929`` (``signoff run signoff/oshakati_tf.toml -j 8 --only bench,coverage,mutants``,
+run ``mut24``) then passed::
+
+  PASS  mutants      2 of 2 items passed
+          all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+          control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent, 1 set aside)
+
+The survivors are 1, 18 and 19, and 98 and 107 in control, as in 2.3. Coverage is 100% of lines
+and 98.5% of branches. A run with ``--only`` is no sign-off; the release run below is.

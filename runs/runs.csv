@@ -102,3 +102,4 @@ signoff_top_2_3,oshakati_tf,signoff,+1.420,0.00,+0.058,54,0,399573,427a486
 top_24,oshakati_tf,6_final,+1.178,0.00,+0.085,154,0,447968,a7ce3ef
 top24_layout,oshakati_tf,signoff,+1.178,0.00,+0.085,154,0,447968,a7ce3ef
 release_2_4_record,both,signoff,+1.178,0.00,+0.085,154,0,447968,c3c77fb
+mut24,oshakati_tf,function,-,-,-,-,-,-,c74c929
