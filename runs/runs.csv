@@ -103,3 +103,4 @@ top_24,oshakati_tf,6_final,+1.178,0.00,+0.085,154,0,447968,a7ce3ef
 top24_layout,oshakati_tf,signoff,+1.178,0.00,+0.085,154,0,447968,a7ce3ef
 release_2_4_record,both,signoff,+1.178,0.00,+0.085,154,0,447968,c3c77fb
 mut24,oshakati_tf,function,-,-,-,-,-,-,c74c929
+release_2_4,both,signoff,+1.178,0.00,+0.085,154,0,447968,162dfc7

@@ -21,15 +21,18 @@ cycles, and a new image enters every two cycles.
 | 2.1 | `f9b5e59` | `release_2_1` | the top's layout again from its clock tree on, honouring every port budget of the partition in all four places; a clock tree of clock cells; shift-mode budgets of 25 ns; a port budget check of every partition pin |
 | 2.2 | `e27c863` | `release_2_2` | a new flag per held key, new candidates ranked first, candidates that share a segment merged; new layouts of both levels with smaller outlines; views with each level's OCV in their checks |
 | 2.3 | not released (`75d2509`) | `release_2_3_record`, `signoff_top_2_3` | slots valid by the segments that the tracks of the previous crossing took, fresh candidates ranked between new ones and stretched copies; new layout of the top, partition of 2.2 |
-| 2.4 | not released | `release_2_4_record` | valid candidates first in the merge, one track for a muon at a zone boundary in one crossing or over two, spent segments that fit a muon sent in the previous crossing; new layout of the top, partition of 2.2 |
+| 2.4 | `162dfc7` | `release_2_4` | valid candidates first in the merge, one track for a muon at a zone boundary in one crossing or over two, spent segments that fit a muon sent in the previous crossing; new layout of the top, partition of 2.2 |
 
-**Release 2.4: the partition is signed off and the top misses its mutant check.** The
-recorded run (`make signoff SIGNOFF_FLAGS=--record` at commit `c3c77fb`, run `release_2_4_record`,
-58 minutes) gave SIGNOFF PASS for `seg_finder` (29 passed), passed the project's own checks on both
-routed layouts (scan shift through 15 and 72 chains, four-state reset, insertion and skew, flat
-timing across both levels, and the port budgets of every partition pin) and built the views. The
-top passed 29 checks and failed its mutant check, 25 of 30 caught against 26 needed.
-`runs/build_2_4.rst` records the builds and these runs.
+**Release 2.4 is signed off.** One `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
+commit `162dfc7` (run `release_2_4`, 78 minutes) gave SIGNOFF PASS for `seg_finder` (30
+passed) and `oshakati_tf` (31 passed) with the release bars, the lock check and the record check,
+passed the project's own checks on both routed layouts (scan shift through 15 and 72 chains,
+four-state reset, insertion and skew, flat timing across both levels, and the port budgets of
+every partition pin) and built the views. Its routed DEFs are byte-equal to those of the recorded
+run (`release_2_4_record`, commit `c3c77fb`), whose figures this README gives. That run had
+failed the top's mutant check (25 of 30); the bench of commit `c74c929` catches both new survivors
+(27 of 30, run `mut24`). `runs/build_2_4.rst` and `runs/release_2_4.rst` record the builds and
+these runs.
 
 Releases 2.2, 2.1, 2.0 and 1.0 to 1.2 were signed off from clean clones of their commits by the
 runs in the table, whose records are in `runs/`. The faults found in each release's function,
@@ -52,7 +55,7 @@ Against 2.3 (run `release_2_3_record`); 2.4 from run `release_2_4_record` (layou
 |---|---|---|---|
 | cases of the design review F8 to F10 and their variants | 6 of 6 fail (run `old_rtl_bench_2_4`) | 6 of 6 pass | pass |
 | cases of F1 to F7 and of S1 and S2 | pass | pass | pass |
-| top mutants caught, all and control | 83.3% and 90% (`release_2_3_record`) | 83.3% and 90% | 85% and 70% |
+| top mutants caught, all and control | 83.3% and 90% (`release_2_3_record`) | 90% and 90% (`mut24`, `release_2_4`); 83.3% at `release_2_4_record` | 85% and 70% |
 | port budgets, least margin over every port, instance, mode and corner | +0.059 ns (hits minimum at `u_seg4`, ss) | +0.049 ns (hits minimum at `u_seg2`, ss) | at least 0 ns |
 | setup slack at ss, partition / top / flat | +2.030 / +1.420 / +1.421 ns | +2.030 / +1.178 / +1.178 ns | at least +0.5 ns |
 | hold slack, partition / top / flat (worst mode and corner) | +0.108 / +0.058 / +0.058 ns | +0.108 / +0.085 / +0.084 ns | met |
@@ -85,7 +88,7 @@ differences D4 and D3 are gone, so the top has 31 flops fewer. The partition is 
 | global route before detailed routing | no overflow | partition 0 edges; top 154 edges over the capacity that the layer adjustments leave, each with free tracks |
 | DRC and LVS | clean | 0 markers and LVS pass at both levels |
 | coverage, lines and branches | 90% | partition 100% and 100%; top 100% and 98.5% |
-| mutants caught, all and control | 85% and 70% | partition 90% and 80%; top 83.3% and 90% (not met) |
+| mutants caught, all and control | 85% and 70% | partition 90% and 80%; top 90% and 90% (runs `mut24` and `release_2_4`) |
 | size | 45,000 and 64,000 cells | partition 17,346; top's own logic 46,004 (synthesis) |
 | die | at most 478,400 and 5,145,200 um2 | partition 474.72 x 946.56 um; top 1,979.84 x 2,488.80 um |
 
@@ -114,10 +117,8 @@ view-ocv-check`, in CI), the port budgets by mode and their check of every parti
 clock tree of clock cells, the recovery of 2.0, the 1.x build tree and the export targets.
 
 Open and known weaknesses:
-- The top misses its mutant check in `release_2_4_record` (25 of 30 caught, 26 needed):
-  survivors 23 (a window bit of the new image, which since 2.4 moves only the rank of a valid
-  candidate) and 24 (one distance bit of the merge's window rule under patterns 1 and 2), beside
-  1, 18 and 19, and 98 and 107 in control, as in 2.3. Release 2.4 has no release run.
+- Mutants that survive the top's bench: 1, 18 and 19, and 98 and 107 in control (27 of 30 and 18
+  of 20 caught, runs `mut24` and `release_2_4`), as in 2.3.
 - The best three of a zone are chosen by U before the previous crossing's tracks are known, so in
   a zone with more than three candidates one that would be valid can be left out while a kept one
   turns out invalid (specification, Sent tracks). At one image every two cycles the previous
