@@ -838,3 +838,59 @@ coordinate words as F5 to F7.
        are still chosen by U, before validity is known (specification,
        Sent tracks).
      - Bench: valid muon behind three invalid slots.
+
+Faults found in release 2.4
+---------------------------
+
+Three faults in the function of release 2.4 were reported from cases worked through the
+specification and the RTL. The first two come from the limits of F8 and F9, which took a muon's
+windows under a pattern that one part of the muon had chosen from its own two stations: a bending
+muon whose parts each choose pattern 0 lies in the windows of one key only under a wider pattern,
+which one zone would take. The third is the limit that F10 left. Release 2.5 replaces the rules
+of F8 and F9 with those below and leaves F13 open. The cases use the coordinate words of F5 to F7
+(phi bin a and zone min(3, a/20) at addresses a and 128 + a), F13 every word in zone 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F11
+     - Stations 1 to 4 with six layers at half-strips 38, 39, 41 and 43
+       (segments at bins 37, 38, 40 and 42). Zone 1 finds stations 1 and 2
+       at key 38 and zone 2 stations 3 and 4 at key 41, both under pattern
+       0. Neither's segments lie in the other's windows under pattern 0, so
+       two valid tracks are sent.
+     - high
+     - Two candidates of neighbouring zones are one muon when every segment
+       that matches one fits every segment that matches the other under the
+       widest enabled pattern, that is when one key of one zone would hold
+       them all.
+     - Bench: bending muon at a zone boundary in one crossing; inside one
+       zone; two muons at a zone boundary in one crossing.
+   * - F12
+     - The muon of F11 with stations 1 and 2 in crossing n and stations 3
+       and 4 in n+1. Its new segments lie beyond the fit of the sent slot's
+       pattern 0, so neither is spent, and zone 2 sends it again.
+     - high
+     - A candidate whose taken segments all fit every segment of a slot of
+       the previous crossing that holds a sent muon, in that slot's zone or
+       a neighbour, under the widest enabled pattern, carries that muon on:
+       it is not valid, and its slot holds a sent muon whose segments are
+       sent. This replaces the spending of each fitting segment under the
+       slot's own pattern.
+     - Bench: bending muon at a zone boundary over two crossings; inside
+       one zone; second muon beside a sent one at a zone boundary.
+   * - F13
+     - X1 to X3 at keys 10, 30 and 50 and M at key 70, all in zone 0, as
+       in F10. In n+1 the zone holds four candidates of U = 43 and keeps
+       X1 to X3, lower key first. All three are sent invalid and M, which
+       would be valid, is never sent.
+     - high
+     - Not mended. The best three are chosen by U at the edge at which the
+       previous crossing decides its tracks (specification, Sent tracks).
+     - Bench ``test=misses``, outside sign-off's runs; it fails.

@@ -37,10 +37,14 @@ release      commit                  run              change
 2.3          ``75d2509``             none             not released: tracks valid by the
                                                       segments that sent tracks took; new
                                                       layout of the top; partition of 2.2
-2.4          see the README          ``release_2_4``  valid candidates first, one track for a
+2.4          ``162dfc7``             ``release_2_4``  valid candidates first, one track for a
                                                       muon at a zone boundary in one crossing
                                                       or two (see Tracks below); new layout of
                                                       the top; partition of 2.2
+2.5          see the README          see the README   a bending muon at a zone boundary sent
+                                                      once, in one crossing or two (see Tracks
+                                                      below); new layout of the top; partition
+                                                      of 2.2
 ============ ======================= ================ =========================================
 
 Release 1.1 keeps the 1.0 outline, pins, pin order, clock tree and the place of every 1.0
@@ -80,7 +84,7 @@ smaller netlist (Outline and pins below), so the chip's floorplan must take the 
 keep each level's on-chip variation in their checks, so at the same layout they read tighter
 than those of 2.1, by 0.05 to 0.10 ns at ff and 0.15 to 0.25 ns at ss on the partition's inputs.
 
-Releases 2.3 and 2.4 change the top's track finding alone (Tracks below) and build the top again
+Releases 2.3 to 2.5 change the top's track finding alone (Tracks below) and build the top again
 from synthesis. The partition is that of 2.2 byte for byte: its layout, LEF, GDS, netlist and
 timing views. The top keeps the outline, pins, floorplan and every port, register, reset value
 and cycle of latency of 2.2, so its LEF keeps the same pins and obstructions, while its GDS,
@@ -93,7 +97,7 @@ Views
 checkout, the partition's into ``build/release_1x/tree/build/seg_finder/abstract/`` and the
 top's into ``build/release_1x/tree/build/oshakati_tf/abstract_release_1_2/``. At the project's
 own root, ``make signoff`` and ``make views`` build the views of the layouts that the
-committed sources give (release 2.2) into ``build/seg_finder/abstract/``
+committed sources give (release 2.5) into ``build/seg_finder/abstract/``
 and ``build/oshakati_tf/abstract/``.
 
 =============================== ============================================
@@ -342,7 +346,7 @@ is that of 2.0, and only the top's clock tree and repair cells differ. The equiv
 proves the routed top of 2.1 equal to that of 2.0 with every register paired (``make
 release-2-1-equivalence``), so no register, reset value, port or cycle of latency differs.
 
-Releases 2.2 to 2.4 read ``REVISION`` 1 as well, and cannot be told from 2.1 or from each other
+Releases 2.2 to 2.5 read ``REVISION`` 1 as well, and cannot be told from 2.1 or from each other
 by register. No register, reset value, port or cycle of latency differs, but the tracks do (Tracks
 below).
 
@@ -352,12 +356,17 @@ Tracks
 The top sends a muon once, in the first crossing in which one of its candidates is valid and
 finds a slot, whether its stations arrive in one crossing or over two (specification, Best three
 and merge, Segment match and Sent tracks). Valid candidates take the slots first, so a slot is
-sent invalid only when fewer than three valid candidates remain. Two candidates of neighbouring
-zones whose segments lie in each other's windows are sent as one track, and the stations of a
-sent muon that arrive a crossing later, in any zone, are spent and send nothing. The
+sent invalid only when fewer than three valid candidates remain in the merge. Two candidates of
+neighbouring zones whose segments fit each other under the widest enabled straightness pattern
+are sent as one track, as one zone would take them, and a candidate whose segments all fit a muon
+sent in the previous crossing, in any zone, carries that muon on and sends nothing. The
 specification lists the cases that these rules leave, under Sent tracks.
 
-Releases 1.0 to 2.3 send some muons twice and lose others (design review, F1 to F10). If your
+One fault is open in release 2.5: a zone chooses its best three candidates before it knows which
+are valid, so where a zone holds more than three candidates a muon can be left out behind three
+that are sent invalid, and it is never sent (design review, F13).
+
+Releases 1.0 to 2.4 send some muons twice and lose others (design review, F1 to F12). If your
 system counted on repeated tracks, for example by taking a track only when it came twice, it
 must take every valid track at once. A slot that holds no valid track is sent as 0, as in every
 release.

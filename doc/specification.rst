@@ -260,19 +260,25 @@ Candidate c is removed by a candidate d of another zone that is ahead of it
 when either of these holds:
 
 * d lies in a neighbouring zone (zone number one higher or lower), and their
-  keys are at most one bin apart, or every segment that matches c lies in a
-  window of d, or every segment that matches d lies in a window of c, under
-  the wider of their two patterns (the higher pattern number). Zones 0 and 3
-  are not neighbours.
+  keys are at most one bin apart, or every segment that matches c fits every
+  segment that matches d under the widest pattern that ``STRAIGHT_EN``
+  enables (Sent tracks defines the fit). Zones 0 and 3 are not neighbours.
 * c and d share a segment: for some station, both match a segment of that
   station and take the same one, as Segment match below defines for a slot.
 
-A segment of station n lies in a window of candidate d under pattern s when it
-exists and its phi bin b satisfies abs(b - k) <= w(s, n), with k the key of d,
-whatever the segment's zone mask. A muon at a zone boundary whose stations
-each lie in one zone alone is found by both zones through different stations,
-and the two keys can lie more than one bin apart, because a key is the lowest
-of its run. The windows show that the two candidates are one muon.
+A segment matches a candidate (zone z, key k, pattern s) when it exists, its
+zone mask bit z is set and its phi bin b satisfies abs(b - k) <= w(s, n) for
+its station n. No pattern is narrower than a lower one at any station, so a
+set of segments of different stations fits pairwise under pattern s exactly
+when the windows of one key under s hold them all, and the widest enabled
+pattern is the one under which one zone would find them as one candidate,
+since a zone takes the pattern that holds the most stations. A muon at a zone
+boundary whose stations each lie in one zone alone is found by both zones
+through different stations, each part under the pattern that its own stations
+choose, and the two keys can lie more than one bin apart, because a key is the
+lowest of its run. The fit shows that the two candidates are one muon, as one
+zone would take them. Two segments of one station more than one bin apart are
+two muons, so candidates that match them are kept apart.
 
 All twelve are compared at once, so a removed candidate can still remove
 another. The three remaining candidates that stand first in the order become
@@ -297,60 +303,80 @@ Sent tracks
 ~~~~~~~~~~~
 
 The top remembers the segments and the slots of the previous captured
-crossing. A segment of a crossing is spent when either of these holds:
+crossing. A segment of station a at phi bin b fits one of station c at bin d
+under pattern s when abs(b - d) <= 1 for a = c, and abs(b - d) <= w(s, a) +
+w(s, c) otherwise.
 
-* It is not new, and its phi bin differs by at most one from that of a sent
-  segment of the same station in the previous captured crossing.
-* It fits every segment that a slot of the previous captured crossing takes,
-  where that slot holds a sent muon, and its zone mask has the slot's zone or
-  a neighbouring zone set. A segment of station a fits one of station b when
-  their phi bins differ by at most one for a = b, and by at most
-  w(s, a) + w(s, b) otherwise, with s the slot's straightness pattern.
+A segment of a crossing is spent when it is not new and its phi bin differs
+by at most one from that of a sent segment of the same station in the previous
+captured crossing.
 
-A candidate is valid when, of the stations of its track (Segment match), at
-least one takes a new segment, at most one takes a spent segment and at least
-two take segments that are not spent. A slot is sent as valid when its
+A candidate carries on the muon of a slot of the previous captured crossing
+when that slot holds a sent muon, lies in the candidate's zone or a
+neighbouring one, and every segment that the candidate takes (Segment match)
+fits every segment that the slot takes, under the widest pattern that
+``STRAIGHT_EN`` enables for the candidate's crossing.
+
+A candidate is valid when, of the stations of its track, at least one takes a
+new segment, at most one takes a spent segment and at least two take segments
+that are not spent, and it carries on no muon. A slot is sent as valid when its
 candidate is valid. A slot holds a sent muon when it is sent as valid, or when
-its candidate takes spent segments in two stations or more. The sent segments
-of a crossing are its spent segments and those that its valid slots take. A
-reset of ``clk`` leaves no segment sent and no slot holding a sent muon. A
-track that ``TRACKS_OFF`` withholds counts as sent.
+its candidate takes spent segments in two stations or more, or carries on a
+muon. The sent segments of a crossing are its spent segments and those that
+its slots holding a sent muon take. A reset of ``clk`` leaves no segment sent
+and no slot holding a sent muon. A track that ``TRACKS_OFF`` withholds counts
+as sent.
 
 Two spent stations were part of one sent track, so the candidate is taken as
 the later stations of that muon. One spent station can be shared with a
-neighbouring muon, so two other stations still make a track. The second rule
-spends the stations of a sent muon that arrive a crossing later, new or not,
-in whichever zone they are found: together with the sent stations they would
-have made one track under the sent slot's pattern. A slot whose candidate
-takes two spent stations carries a sent muon into the next crossing in the
-same way. Only the previous crossing decides, so the candidates of one
-crossing do not depend on each other's validity.
+neighbouring muon, so two other stations still make a track. A candidate that
+carries on a muon holds the stations of that muon that arrive a crossing
+later, new or not, in whichever zone they are found: together with the sent
+stations they would make one candidate of one zone, under the widest enabled
+pattern, as a muon whose stations all arrive in one crossing does. One segment
+that does not fit, such as a second segment of a station that the sent slot
+takes more than one bin from its own, shows a muon of its own. A slot that
+holds a sent muon carries it into the next crossing in the same way, and its
+segments are sent, so their copies are spent there. Only the previous
+crossing decides, so the candidates of one crossing do not depend on each
+other's validity.
 
 A muon is thereby sent once, in the first crossing in which one of its
 candidates is valid and finds a slot, whether its stations come in one
-crossing or in two. These cases are left:
+crossing or in two, and at a zone boundary it gives the tracks that the same
+hits give inside one zone. These cases are left:
 
 * Inputs that cannot be told from a case that must not be sent. A new muon
   whose candidate also takes two spent stations of an older muon is not sent,
-  and neither is one all of whose segments fit a muon sent in the previous
-  crossing: its inputs are those of one muon whose stations arrive a crossing
-  late. An old segment of another muon within one phi bin of a sent segment of
-  the same station is spent too. Two muons of neighbouring zones whose
-  segments lie in each other's windows are merged into one track.
+  and neither is one whose candidate's segments all fit a muon sent in the
+  previous crossing: its inputs are those of one muon whose stations arrive a
+  crossing late. An old segment of another muon within one phi bin of a sent
+  segment of the same station is spent too. Two muons of neighbouring zones
+  whose segments fit each other under the widest enabled pattern are merged
+  into one track, as one zone would take them as one candidate.
 * A muon all of whose new segments lie within one key of keys that another
   muon held (New flag) has no new segment, and is not sent.
-* The capacity limits. A zone keeps three candidates, chosen by U before
-  their validity is known, so in a zone with more than three candidates one
-  that would be valid can be left out while a kept one turns out not valid.
-  A valid candidate that finds no slot, because three valid candidates are
-  ahead of it, is sent in a later crossing only when one of its stations is
-  new there. A sent muon is carried into a later crossing only by a slot, so
-  when its candidates find no slot there, its stations that arrive later are
-  not spent by the second rule. A station whose segment the partition does
-  not send in one crossing (two other segments rank higher) is no longer
+* The capacity limits. A valid candidate that finds no slot, because three
+  valid candidates are ahead of it, is sent in a later crossing only when one
+  of its stations is new there. A sent muon is carried into a later crossing
+  only by a slot, so when its candidates find no slot there, its stations
+  that arrive later are not carried on. A station whose segment the partition
+  does not send in one crossing (two other segments rank higher) is no longer
   spent when its segment returns.
 * A station whose marker stops repeats its last segments with their new
   flags, so a track that takes such a station can be sent again.
+
+One fault is not mended in this release. A zone keeps three candidates,
+chosen by U before their validity is known, so in a zone with more than three
+candidates one that would be valid can be left out while a kept one is sent
+invalid, and all three slots can go out empty while that muon is lost. The
+previous crossing decides its tracks at the edge at which the next crossing's
+best three are loaded (physical plan, Pipeline), and one image every two
+cycles leaves no cycle between them. Choosing by validity would need every
+candidate of a zone to reach the merge with its segment match, or a longer
+latency than the 22 cycles allowed. A zone image can hold ten candidates or
+more: ``scripts/zone_candidates.py`` finds ten in one image by a search of the
+zone rules.
 
 pT assignment
 ~~~~~~~~~~~~~
@@ -522,6 +548,13 @@ release change
         of neighbouring zones as one muon when the segments of one lie in
         the windows of the other; a segment that fits a muon sent in the
         previous crossing is spent, new or not
+2.5     two candidates of neighbouring zones are one muon when their
+        segments fit each other under the widest enabled pattern; a
+        candidate whose segments all fit a muon sent in the previous
+        crossing, under that pattern, carries it on and is not valid, in
+        place of spending each segment that fits under the sent slot's
+        pattern; the segments of every slot that holds a sent muon are
+        sent
 ======= =============================================================
 
 At shift 4, D5 steps by 16 phi units and saturates at 240 units (7.5 bins).
