@@ -9,15 +9,15 @@ module pt_assign
   input  logic segment_first,
   input  logic slot_first,
   input  logic [TRACKS-1:0] slot_candidate,
+  input  logic [TRACKS-1:0] slot_valid,
+  input  logic [TRACKS-1:0] slot_carried,
   input  logic [TRACKS-1:0][1:0] slot_zone,
   input  logic [TRACKS-1:0][STATIONS-1:0] slot_mask,
   input  logic [TRACKS-1:0][STATIONS-1:0] slot_choice,
   input  logic [2*STATIONS-1:0][PHI_BITS-1:0] segment_phi,
   input  logic [2*STATIONS-1:0][THETA_BITS-1:0] segment_theta,
-  input  logic [2*STATIONS-1:0] segment_new,
   input  logic [2*STATIONS-1:0] segment_spent,
   output logic [2*STATIONS-1:0] segment_sent,
-  output logic [TRACKS-1:0] slot_sent,
   output logic [TRACKS-1:0] pt_rd_en,
   output logic [TRACKS-1:0][9:0] pt_rd_addr,
   output logic [TRACKS-1:0] track_valid,
@@ -166,31 +166,16 @@ module pt_assign
     end
   end
 
-  // Send a slot whose track takes a new segment, at most one spent one and two others. A slot
-  // holds a sent muon when it is sent, or when its track takes two spent segments.
-  always_comb begin
-    for (int t = 0; t < TRACKS; t++) begin
-      logic [STATIONS-1:0] taken_new;
-      logic [STATIONS-1:0] taken_spent;
-      logic [STATIONS-1:0] taken_other;
-      for (int n = 0; n < STATIONS; n++) begin
-        taken_new[n] = slot_mask[t][n] & segment_new[2*n + int'(slot_choice[t][n])];
-        taken_spent[n] = slot_mask[t][n] & segment_spent[2*n + int'(slot_choice[t][n])];
-        taken_other[n] = slot_mask[t][n] & !segment_spent[2*n + int'(slot_choice[t][n])];
-      end
-      next_valid[t] = slot_candidate[t] && |taken_new && $countones(taken_spent) <= 1
-                      && $countones(taken_other) >= 2;
-      slot_sent[t] = next_valid[t] || (slot_candidate[t] && $countones(taken_spent) >= 2);
-    end
-  end
+  // Send a slot whose candidate the merge found valid
+  assign next_valid = slot_candidate & slot_valid;
 
-  // Mark the segments that this crossing's valid tracks take, besides the spent ones
+  // Mark the segments that this crossing's slots holding a sent muon take, besides the spent ones
   // The next crossing reads them before the slot register is loaded again.
   always_comb begin
     segment_sent = segment_spent;
     for (int t = 0; t < TRACKS; t++) begin
       for (int n = 0; n < STATIONS; n++) begin
-        if (next_valid[t] && slot_mask[t][n]) begin
+        if (slot_carried[t] && slot_mask[t][n]) begin
           segment_sent[2*n + int'(slot_choice[t][n])] = 1'b1;
         end
       end

@@ -14,11 +14,14 @@ module zone_merge
   input  logic [2*STATIONS-1:0] seg_valid,
   input  logic [2*STATIONS-1:0][ZONES-1:0] seg_zone,
   input  logic [2*STATIONS-1:0][PHI_BITS-BIN_SHIFT-1:0] seg_bin,
+  input  logic [1:0] seg_widest,
   input  logic [2*STATIONS-1:0] segment_new,
   input  logic [2*STATIONS-1:0] segment_spent,
+  input  logic [2*STATIONS-1:0][TRACKS-1:0] segment_fit,
   output logic [TRACKS-1:0] slot_candidate,
+  output logic [TRACKS-1:0] slot_valid,
+  output logic [TRACKS-1:0] slot_carried,
   output logic [TRACKS-1:0][1:0] slot_zone,
-  output logic [TRACKS-1:0][1:0] slot_pattern,
   output logic [TRACKS-1:0][STATIONS-1:0] slot_mask,
   output logic [TRACKS-1:0][STATIONS-1:0] slot_choice
 );
@@ -92,6 +95,24 @@ module zone_merge
     end
   endfunction
 
+  // Tell whether two segments of the crossing fit under pattern s: within one bin in one station,
+  // within the sum of the two half widths across stations
+  function automatic logic segments_fit(input logic [BIN_BITS-1:0] a, input logic [BIN_BITS-1:0] b,
+                                        input int station_a, input int station_b, input logic [1:0] pattern);
+    logic [BIN_BITS:0] apart;
+    logic [BIN_BITS-1:0] distance;
+    logic [4:0] limit;
+    apart = {1'b0, a} - {1'b0, b};
+    distance = apart[BIN_BITS] ? BIN_BITS'(-apart) : apart[BIN_BITS-1:0];
+    limit = 5'd1;
+    for (int s = 0; s < STRAIGHT_PATTERNS; s++) begin
+      if (pattern == 2'(s) && station_a != station_b) begin
+        limit = 5'(STRAIGHT_WIDTH[s][station_a] + STRAIGHT_WIDTH[s][station_b]);
+      end
+    end
+    segments_fit = distance <= BIN_BITS'(limit);
+  endfunction
+
   // Tell whether at most one, and at least two, of the stations are marked
   function automatic logic at_most_one(input logic [STATIONS-1:0] bits);
     at_most_one = 1'b1;
@@ -124,23 +145,25 @@ module zone_merge
   logic [ALL-1:0][1:0] all_pattern;
   logic [ALL-1:0][SEGMENTS-1:0][MAX_WIDTH:0] bounded;
   logic [ALL-1:0][SEGMENTS-1:0] matched;
+  logic [SEGMENTS-1:0][SEGMENTS-1:0] fit;
   logic [BOUNDARIES-1:0][KEEP-1:0][KEEP-1:0] next_neighbour;
   logic [ZONE_PAIRS-1:0][KEEP-1:0][KEEP-1:0] next_at_least;
 
   logic [ALL-1:0] present;
-  logic [ALL-1:0][1:0] alive_pattern;
   logic [ALL-1:0][STATIONS-1:0] alive_mask;
   logic [ALL-1:0][STATIONS-1:0] alive_choice;
   logic [BOUNDARIES-1:0][KEEP-1:0][KEEP-1:0] neighbour;
   logic [ZONE_PAIRS-1:0][KEEP-1:0][KEEP-1:0] at_least;
 
   logic [ALL-1:0] valid;
+  logic [ALL-1:0] carried;
   logic [ALL-1:0][ALL-1:0] ahead;
   logic [ALL-1:0] kept;
   logic [ALL-1:0][2:0] place;
   logic [TRACKS-1:0] next_candidate;
+  logic [TRACKS-1:0] next_valid;
+  logic [TRACKS-1:0] next_carried;
   logic [TRACKS-1:0][1:0] next_zone;
-  logic [TRACKS-1:0][1:0] next_pattern;
   logic [TRACKS-1:0][STATIONS-1:0] next_mask;
   logic [TRACKS-1:0][STATIONS-1:0] next_choice;
 
@@ -220,8 +243,17 @@ module zone_merge
     end
   end
 
+  // Fit every segment of the crossing against every other under the widest enabled pattern
+  always_comb begin
+    for (int x = 0; x < SEGMENTS; x++) begin
+      for (int y = 0; y < SEGMENTS; y++) begin
+        fit[x][y] = segments_fit(seg_bin[x], seg_bin[y], x / 2, y / 2, seg_widest);
+      end
+    end
+  end
+
   // Find the pairs of neighbouring zones that hold one muon: keys within one bin, or every
-  // segment that one of them matches lies in a window of the other under the wider pattern
+  // segment that one of them matches fits every segment that the other matches
   always_comb begin
     for (int a = 0; a < BOUNDARIES; a++) begin
       for (int i = 0; i < KEEP; i++) begin
@@ -229,9 +261,7 @@ module zone_merge
           int lower;
           int upper;
           logic [KEY_BITS-1:0] apart;
-          logic [1:0] wider;
-          logic lower_held;
-          logic upper_held;
+          logic together;
 
           lower = KEEP * a + i;
           upper = KEEP * (a + 1) + j;
@@ -239,14 +269,13 @@ module zone_merge
           // Take the keys as near when their difference, modulo 128, is -1, 0 or 1
           apart = all_key[lower] - all_key[upper];
 
-          wider = (all_pattern[lower] > all_pattern[upper]) ? all_pattern[lower] : all_pattern[upper];
-          lower_held = 1'b1;
-          upper_held = 1'b1;
+          together = 1'b1;
           for (int x = 0; x < SEGMENTS; x++) begin
-            lower_held = lower_held & (!matched[lower][x] | (seg_valid[x] & in_window(bounded[upper][x], wider, x / 2)));
-            upper_held = upper_held & (!matched[upper][x] | (seg_valid[x] & in_window(bounded[lower][x], wider, x / 2)));
+            for (int y = 0; y < SEGMENTS; y++) begin
+              together = together & (!matched[lower][x] | !matched[upper][y] | fit[x][y]);
+            end
           end
-          next_neighbour[a][i][j] = apart[KEY_BITS-1:1] == '0 || apart == '1 || lower_held || upper_held;
+          next_neighbour[a][i][j] = apart[KEY_BITS-1:1] == '0 || apart == '1 || together;
         end
       end
     end
@@ -274,25 +303,43 @@ module zone_merge
   end
 
   always_ff @(posedge alive_clk) begin
-    alive_pattern <= all_pattern;
     alive_mask <= {mask, held_mask};
     alive_choice <= {choice, held_choice};
     neighbour <= next_neighbour;
     at_least <= next_at_least;
   end
 
-  // Find the valid candidates: a new segment, at most one spent and two that are not
+  // Find the candidates that carry on a muon that a slot of the previous crossing holds: in its
+  // zone or a neighbouring one, with every segment taken fitting every segment of that slot. The
+  // slot register still holds the previous crossing's slots here.
+  // Then the valid candidates: a new segment, at most one spent and two that are not, and no
+  // muon carried on. A candidate with two spent segments carries a muon on too.
   always_comb begin
     for (int c = 0; c < ALL; c++) begin
       logic [STATIONS-1:0] taken_new;
       logic [STATIONS-1:0] taken_spent;
       logic [STATIONS-1:0] taken_other;
+      logic continues;
       for (int n = 0; n < STATIONS; n++) begin
         taken_new[n] = alive_mask[c][n] & segment_new[2*n + int'(alive_choice[c][n])];
         taken_spent[n] = alive_mask[c][n] & segment_spent[2*n + int'(alive_choice[c][n])];
         taken_other[n] = alive_mask[c][n] & !segment_spent[2*n + int'(alive_choice[c][n])];
       end
-      valid[c] = |taken_new && at_most_one(taken_spent) && !at_most_one(taken_other);
+      continues = 1'b0;
+      for (int t = 0; t < TRACKS; t++) begin
+        logic seen;
+        logic fits;
+        seen = slot_zone[t] == 2'(c / KEEP)
+               || (c / KEEP != 0 && slot_zone[t] == 2'(c / KEEP - 1))
+               || (c / KEEP != ZONES - 1 && slot_zone[t] == 2'(c / KEEP + 1));
+        fits = 1'b1;
+        for (int n = 0; n < STATIONS; n++) begin
+          fits = fits & (!alive_mask[c][n] | segment_fit[2*n + int'(alive_choice[c][n])][t]);
+        end
+        continues = continues | (seen & fits);
+      end
+      valid[c] = |taken_new && at_most_one(taken_spent) && !at_most_one(taken_other) && !continues;
+      carried[c] = valid[c] || !at_most_one(taken_spent) || continues;
     end
   end
 
@@ -353,15 +400,17 @@ module zone_merge
   always_comb begin
     for (int p = 0; p < TRACKS; p++) begin
       next_candidate[p] = 1'b0;
+      next_valid[p] = 1'b0;
+      next_carried[p] = 1'b0;
       next_zone[p] = '0;
-      next_pattern[p] = '0;
       next_mask[p] = '0;
       next_choice[p] = '0;
       for (int c = 0; c < ALL; c++) begin
         if (kept[c] && place[c] == 3'((1 << p) - 1)) begin
           next_candidate[p] = 1'b1;
+          next_valid[p] = next_valid[p] | valid[c];
+          next_carried[p] = next_carried[p] | carried[c];
           next_zone[p] = next_zone[p] | 2'(c / KEEP);
-          next_pattern[p] = next_pattern[p] | alive_pattern[c];
           next_mask[p] = next_mask[p] | alive_mask[c];
           next_choice[p] = next_choice[p] | alive_choice[c];
         end
@@ -382,14 +431,17 @@ module zone_merge
   always_ff @(posedge slot_clk) begin
     if (!rst_n) begin
       slot_candidate <= '0;
+      slot_valid <= '0;
+      slot_carried <= '0;
     end else begin
       slot_candidate <= next_candidate;
+      slot_valid <= next_valid;
+      slot_carried <= next_carried;
     end
   end
 
   always_ff @(posedge slot_clk) begin
     slot_zone <= next_zone;
-    slot_pattern <= next_pattern;
     slot_mask <= next_mask;
     slot_choice <= next_choice;
   end

@@ -37,6 +37,8 @@ module zone_path
   logic [1:0][SEGMENTS-1:0][THETA_BITS-1:0] line_theta;
   logic [1:0][SEGMENTS-1:0][ZONES-1:0] line_zone;
   logic [1:0][SEGMENTS-1:0] line_new;
+  logic [1:0][1:0] line_widest;
+  logic [1:0] conv_widest;
   logic [SEGMENTS-1:0][1:0] next_near;
 
   logic match_enable;
@@ -48,6 +50,7 @@ module zone_path
   logic [SEGMENTS-1:0][BIN_BITS-1:0] match_bin;
   logic [SEGMENTS-1:0] match_new;
   logic [SEGMENTS-1:0][1:0] match_near;
+  logic [1:0] match_widest;
 
   logic crossing_enable;
   logic crossing_clk;
@@ -56,6 +59,8 @@ module zone_path
   logic [SEGMENTS-1:0] crossing_new;
   logic [SEGMENTS-1:0] crossing_spent;
   logic [SEGMENTS-1:0] next_spent;
+  logic [SEGMENTS-1:0][TRACKS-1:0] crossing_fit;
+  logic [SEGMENTS-1:0][TRACKS-1:0] next_fit;
   logic [SEGMENTS-1:0] segment_sent;
 
   logic [1:0][STATIONS-1:0][PHI_BINS-1:0] image;
@@ -70,11 +75,11 @@ module zone_path
   logic [1:0][2:0][5:0] best_rank;
   logic [1:0][2:0][KEY_BITS-1:0] best_key;
   logic [TRACKS-1:0] slot_candidate;
+  logic [TRACKS-1:0] slot_valid;
+  logic [TRACKS-1:0] slot_carried;
   logic [TRACKS-1:0][1:0] slot_zone;
-  logic [TRACKS-1:0][1:0] slot_pattern;
   logic [TRACKS-1:0][STATIONS-1:0] slot_mask;
   logic [TRACKS-1:0][STATIONS-1:0] slot_choice;
-  logic [TRACKS-1:0] slot_sent;
   logic [TRACKS-1:0] track_valid;
   logic [TRACKS-1:0][PHI_BITS-1:0] track_phi;
   logic [TRACKS-1:0][THETA_BITS-1:0] track_theta;
@@ -96,6 +101,17 @@ module zone_path
     end
   end
 
+  // Take the widest pattern that the crossing's straightness enables allow; no pattern is
+  // narrower than a lower one at any station
+  always_comb begin
+    conv_widest = 2'd0;
+    for (int s = 0; s < STRAIGHT_PATTERNS; s++) begin
+      if (conv_straight_en[s]) begin
+        conv_widest = 2'(s);
+      end
+    end
+  end
+
   // Keep two crossings of segments until the match register takes them at edge 16
   for (genvar e = 0; e < 2; e++) begin : g_line
     logic write_enable;
@@ -104,6 +120,7 @@ module zone_path
     logic [SEGMENTS-1:0][THETA_BITS-1:0] theta;
     logic [SEGMENTS-1:0][ZONES-1:0] zone;
     logic [SEGMENTS-1:0] is_new;
+    logic [1:0] widest;
 
     assign write_enable = (conv_first && write_entry == 1'(e)) || !rst_n;
 
@@ -127,6 +144,7 @@ module zone_path
       theta <= conv_theta;
       zone <= conv_zone;
       is_new <= conv_new;
+      widest <= conv_widest;
     end
 
     assign line_valid[e] = valid;
@@ -134,6 +152,7 @@ module zone_path
     assign line_theta[e] = theta;
     assign line_zone[e] = zone;
     assign line_new[e] = is_new;
+    assign line_widest[e] = widest;
   end
 
   // Hold the crossing for the segment match of both zone pairs, edges 16 to 18
@@ -173,6 +192,7 @@ module zone_path
     match_zone <= line_zone[entry[15]];
     match_new <= line_new[entry[15]];
     match_near <= next_near;
+    match_widest <= line_widest[entry[15]];
   end
 
   always_comb begin
@@ -181,20 +201,15 @@ module zone_path
     end
   end
 
-  // Spend the segments of this crossing that the previous crossing sent on, or that fit every
-  // segment of one of its slots that holds a sent muon
+  // Spend the old segments of this crossing that lie within one bin of a segment that the previous
+  // crossing sent, and mark each segment that fits every segment of a slot of the previous
+  // crossing that holds a sent muon, under the widest pattern enabled for this crossing
   // The slot register and the crossing register still hold the previous crossing here, and
-  // its pT stage gives the segments and the slots that it sent before either is loaded again.
+  // its pT stage gives the segments that it sent before either is loaded again.
   always_comb begin
     for (int i = 0; i < SEGMENTS; i++) begin
-      logic covered;
-      covered = 1'b0;
       for (int t = 0; t < TRACKS; t++) begin
-        logic seen;
         logic fits;
-        seen = match_zone[i][slot_zone[t]]
-               || (slot_zone[t] != 2'd0 && match_zone[i][slot_zone[t] - 2'd1])
-               || (slot_zone[t] != 2'(ZONES - 1) && match_zone[i][slot_zone[t] + 2'd1]);
         fits = 1'b1;
         for (int n = 0; n < STATIONS; n++) begin
           logic [BIN_BITS:0] apart;
@@ -204,7 +219,7 @@ module zone_path
           distance = apart[BIN_BITS] ? BIN_BITS'(-apart) : apart[BIN_BITS-1:0];
           limit = 5'd1;
           for (int s = 0; s < STRAIGHT_PATTERNS; s++) begin
-            if (slot_pattern[t] == 2'(s) && n != i / 2) begin
+            if (match_widest == 2'(s) && n != i / 2) begin
               limit = 5'(STRAIGHT_WIDTH[s][n] + STRAIGHT_WIDTH[s][i / 2]);
             end
           end
@@ -212,12 +227,10 @@ module zone_path
             fits = 1'b0;
           end
         end
-        if (slot_sent[t] && seen && fits) begin
-          covered = 1'b1;
-        end
+        next_fit[i][t] = match_valid[i] && slot_carried[t] && fits;
       end
-      next_spent[i] = match_valid[i] && (covered || (match_near[i][0] && segment_sent[2*(i/2)])
-                                                  || (match_near[i][1] && segment_sent[2*(i/2)+1]));
+      next_spent[i] = match_valid[i] && ((match_near[i][0] && segment_sent[2*(i/2)])
+                                         || (match_near[i][1] && segment_sent[2*(i/2)+1]));
     end
   end
 
@@ -235,8 +248,10 @@ module zone_path
   always_ff @(posedge crossing_clk) begin
     if (!rst_n) begin
       crossing_spent <= '0;
+      crossing_fit <= '0;
     end else begin
       crossing_spent <= next_spent;
+      crossing_fit <= next_fit;
     end
   end
 
@@ -299,11 +314,14 @@ module zone_path
     .seg_valid(match_valid),
     .seg_zone(match_zone),
     .seg_bin(match_bin),
+    .seg_widest(match_widest),
     .segment_new(crossing_new),
     .segment_spent(crossing_spent),
+    .segment_fit(crossing_fit),
     .slot_candidate(slot_candidate),
+    .slot_valid(slot_valid),
+    .slot_carried(slot_carried),
     .slot_zone(slot_zone),
-    .slot_pattern(slot_pattern),
     .slot_mask(slot_mask),
     .slot_choice(slot_choice)
   );
@@ -315,15 +333,15 @@ module zone_path
     .segment_first(first[18]),
     .slot_first(first[19]),
     .slot_candidate(slot_candidate),
+    .slot_valid(slot_valid),
+    .slot_carried(slot_carried),
     .slot_zone(slot_zone),
     .slot_mask(slot_mask),
     .slot_choice(slot_choice),
     .segment_phi(crossing_phi),
     .segment_theta(crossing_theta),
-    .segment_new(crossing_new),
     .segment_spent(crossing_spent),
     .segment_sent(segment_sent),
-    .slot_sent(slot_sent),
     .pt_rd_en(pt_rd_en),
     .pt_rd_addr(pt_rd_addr),
     .track_valid(track_valid),
