@@ -278,7 +278,7 @@ through different stations, each part under the pattern that its own stations
 choose, and the two keys can lie more than one bin apart, because a key is the
 lowest of its run. The fit shows that the two candidates are one muon, as one
 zone would take them. Two segments of one station more than one bin apart are
-two muons, so candidates that match them are kept apart.
+two muons, so the fit keeps candidates that match them apart.
 
 All twelve are compared at once, so a removed candidate can still remove
 another. The three remaining candidates that stand first in the order become
@@ -343,8 +343,9 @@ other's validity.
 
 A muon is thereby sent once, in the first crossing in which one of its
 candidates is valid and finds a slot, whether its stations come in one
-crossing or in two, and at a zone boundary it gives the tracks that the same
-hits give inside one zone. These cases are left:
+crossing or in two, and at a zone boundary as inside one zone. Its track there
+holds the stations of the candidate that stands ahead in the merge alone.
+These cases are left:
 
 * Inputs that cannot be told from a case that must not be sent. A new muon
   whose candidate also takes two spent stations of an older muon is not sent,
