@@ -11,7 +11,7 @@ transverse momentum (pT) and sends them north. The main clock ``clk`` runs at
 specified in the interface document (:doc:`interface`), the floorplan, clock
 and power in the physical plan (:doc:`physical_plan`).
 
-This document defines the function of release 2.4 exactly enough to build the
+This document defines the function of release 2.5 exactly enough to build the
 reference model from it. Every rule below is one that the testbench checks.
 
 Parameters
