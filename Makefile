@@ -247,6 +247,24 @@ $(ABSTRACT)/$(DESIGN_NAME).gds: $(LAYOUT_RESULTS)/6_final.gds $(PROJECT_DIR)/flo
 # timer reads it behind the built tree, with the budgets as numbers and no file sourced.
 VIEW_MODES = $(basename $(notdir $(wildcard $(PROJECT_DIR)/constraints/$(LEVEL)/*.sdc)))
 VIEW_SDC = $(VIEW_MODES:%=$(ABSTRACT)/$(DESIGN_NAME)_%.sdc)
+# Listed misses of the bench
+# Each run holds a case of an open fault and fails until the fault is mended, so it stays out of
+# sign-off's runs. It runs on the bench binary of the top's last whole sign-off run.
+BENCH_MISSES = misses
+SIGNOFF_BENCH = $(PROJECT_DIR)/build/signoff/oshakati_tf/bench/obj/bench
+.PHONY: bench-misses
+bench-misses:
+	@test -x $(SIGNOFF_BENCH) || { echo "BENCH MISSES FAIL: no bench at $(SIGNOFF_BENCH), run the top's sign-off first"; exit 1; }
+	@failed=""; \
+	for test in $(BENCH_MISSES); do \
+	  log=$(PROJECT_DIR)/build/bench_misses_$$test.log; \
+	  (cd $(PROJECT_DIR) && $(SIGNOFF_BENCH) +test=$$test +period_ns=12.475) > $$log 2>&1; \
+	  grep -E "ERROR|BENCH (PASS|FAIL)" $$log; \
+	  grep -q "^BENCH PASS" $$log || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "BENCH MISSES FAIL:$$failed still fail"; exit 1; fi; \
+	echo "BENCH MISSES PASS: every listed miss now passes"
+
 .PHONY: views level-views
 views:
 	$(level_make) LEVEL=seg_finder level-views

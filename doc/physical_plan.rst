@@ -592,8 +592,8 @@ it is reported apart as an estimate.
 Layout
 ------
 
-This section describes the layouts of release 2.4: the partition of 2.2 and the top built from
-its synthesis. The figures are those of run ``release_2_4_record``, and the steps of each
+This section describes the layouts of release 2.5: the partition of 2.2 and the top built from
+its synthesis. The figures are those of run ``release_2_5_record``, and the steps of each
 release are in ``runs/``.
 
 Partition
@@ -627,17 +627,20 @@ Top
   ahead of each only up to three, with a tree of pairs in place of an adder.
 * The top compares each old segment's phi bin with those of the previous crossing at edge 16,
   where the match register still holds them. At edge 17 it finds the spent segments from the
-  previous crossing's sent segments and slots, which the slot and crossing registers still hold
-  then, and carries one spent bit a segment to the merge and the pT stage. The merge registers
-  one bit for each pair of candidates of neighbouring zones at edge 18 and finds every
-  candidate's validity from the spent bits before it orders them. D4 and D3 of the pT address
-  follow from D5 at the slot. The top's 11 ``clk`` chains hold 4,358 flops, the longest 397,
+  previous crossing's sent segments, and one fit bit for each segment and each slot of the
+  previous crossing that holds a sent muon, while the slot and crossing registers still hold that
+  crossing. Both are registered with the crossing at edge 18. The widest enabled straightness
+  pattern travels with the segments through the delay line. The merge fits the crossing's
+  segments pairwise once, registers one bit for each pair of candidates of neighbouring zones at
+  edge 18, and finds every candidate's validity and carry before it orders them. The slot
+  register holds each slot's valid and carried bits for the pT stage. D4 and D3 of the pT address
+  follow from D5 at the slot. The top's 11 ``clk`` chains hold 4,364 flops, the longest 397,
   where chains of 400 allow 4,400.
-* The top synthesizes to 46,004 cells. Setup at ss is +1.178 ns, on the segment match of zones
-  0 and 1, and hold +0.085 ns in function mode and +0.084 ns in shift mode. Every port budget is
-  honoured, the least margin being +0.049 ns on the hits' minimum. Insertion is 5.150 to 5.456 ns
-  at ss and skew 0.291 ns, and the mean arrival at the top's port registers 5.114 ns. Global
-  routing leaves 154 gcell edges over the capacity that the layer adjustments leave, each with
+* The top synthesizes to 46,504 cells. Setup at ss is +1.402 ns, from the best three into the
+  merge's pair bits, and hold +0.084 ns in function mode and in shift mode. Every port budget is
+  honoured, the least margin being +0.025 ns on the hits' minimum. Insertion is 5.268 to 5.564 ns
+  at ss and skew 0.282 ns, and the mean arrival at the top's port registers 5.125 ns. Global
+  routing leaves 199 gcell edges over the capacity that the layer adjustments leave, each with
   free tracks, and detailed routing ends with no violation.
-* Power is 95.583 mW for the top with its partitions and SRAMs on the workload, and 5.479 mW for
-  one partition. The static drop is 0.221% at the top and 0.030% in the partition.
+* Power is 95.484 mW for the top with its partitions and SRAMs on the workload, and 5.481 mW for
+  one partition. The static drop is 0.222% at the top and 0.030% in the partition.

@@ -1,19 +1,19 @@
 name,figure,value
 oshakati_tf,bench_cycles_per_image,2
 oshakati_tf,bench_latency_cycles,22
-oshakati_tf,cell_area_um2,447968
+oshakati_tf,cell_area_um2,454086
 oshakati_tf,core_area_um2,4.83441e+06
 oshakati_tf,die_area_um2,4.92743e+06
-oshakati_tf,excepted_endpoints,3748
+oshakati_tf,excepted_endpoints,3808
 oshakati_tf,exceptions,22
-oshakati_tf,hold_slack_ns,0.084606
+oshakati_tf,hold_slack_ns,0.083671
 oshakati_tf,max_delays_ns,62.475
 oshakati_tf,period_ns,12.475
-oshakati_tf,power_mw,95.583
-oshakati_tf,setup_slack_ns,1.1776
-oshakati_tf,synth_cells,46004
-oshakati_tf,timed_endpoints,22294
-oshakati_tf,wire_length_um,3.05922e+06
+oshakati_tf,power_mw,95.4841
+oshakati_tf,setup_slack_ns,1.40436
+oshakati_tf,synth_cells,46504
+oshakati_tf,timed_endpoints,22318
+oshakati_tf,wire_length_um,2.99518e+06
 oshakati_tf_1_1,bench_cycles_per_image,2
 oshakati_tf_1_1,bench_latency_cycles,22
 oshakati_tf_1_1,cell_area_um2,341329
@@ -53,7 +53,7 @@ seg_finder,excepted_endpoints,0
 seg_finder,exceptions,2
 seg_finder,hold_slack_ns,0.107677
 seg_finder,period_ns,12.475
-seg_finder,power_mw,5.47909
+seg_finder,power_mw,5.48096
 seg_finder,setup_slack_ns,2.03005
 seg_finder,synth_cells,17346
 seg_finder,timed_endpoints,19276
