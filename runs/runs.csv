@@ -104,3 +104,9 @@ top24_layout,oshakati_tf,signoff,+1.178,0.00,+0.085,154,0,447968,a7ce3ef
 release_2_4_record,both,signoff,+1.178,0.00,+0.085,154,0,447968,c3c77fb
 mut24,oshakati_tf,function,-,-,-,-,-,-,c74c929
 release_2_4,both,signoff,+1.178,0.00,+0.085,154,0,447968,162dfc7
+old_rtl_bench_2_5,oshakati_tf,function,-,-,-,-,-,-,2aa0bf3
+top_25,oshakati_tf,6_final,+1.402,0.00,+0.084,199,0,454086,ff45d1d
+top25_layout,oshakati_tf,signoff,+1.404,0.00,+0.084,199,0,454086,ff45d1d
+bench_2_5,oshakati_tf,function,-,-,-,-,-,-,ff45d1d
+mut25,oshakati_tf,function,-,-,-,-,-,-,ff45d1d
+release_2_5_record,both,signoff,+1.404,0.00,+0.084,199,0,454086,e883063
