@@ -124,3 +124,19 @@ arrival at the top's port registers is 5.125 ns at ss and the static drop 0.222%
 
   BENCH FAIL: 2 errors in test misses
   BENCH MISSES FAIL: misses still fail
+
+release_2_5: the release run, unfinished
+----------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 NUM_CORES=8`` on a clean clone of
+``d91fbcc`` beside the lock, with an empty ``build/``, rebuilt both levels: the routed DEFs equal
+those of ``release_2_5_record`` byte for byte (top ``7acaf292...``, partition ``b3e461f7...``).
+The partition was signed off with the release bars::
+
+  SIGNOFF PASS seg_finder: 30 passed; not applicable: frozen, macros, levels, faults
+
+The top had passed 22 checks (lock, design, size, structure, grid, antenna, placement, crossings,
+parasitics, electrical, slack, corners, equiv, lvs, clocks, exceptions, constrained, sdc, rtl,
+drc, routing, macros and bench) when the session ended the run, after about 100 minutes, with
+coverage, mutants, gatesim, power, ir, goals and record, the own checks and the views not run.
+It must be run again.

@@ -110,3 +110,4 @@ top25_layout,oshakati_tf,signoff,+1.404,0.00,+0.084,199,0,454086,ff45d1d
 bench_2_5,oshakati_tf,function,-,-,-,-,-,-,ff45d1d
 mut25,oshakati_tf,function,-,-,-,-,-,-,ff45d1d
 release_2_5_record,both,signoff,+1.404,0.00,+0.084,199,0,454086,e883063
+release_2_5,both,signoff,-,-,-,-,-,-,d91fbcc

@@ -22,16 +22,19 @@ cycles, and a new image enters every two cycles.
 | 2.2 | `e27c863` | `release_2_2` | a new flag per held key, new candidates ranked first, candidates that share a segment merged; new layouts of both levels with smaller outlines; views with each level's OCV in their checks |
 | 2.3 | not released (`75d2509`) | `release_2_3_record`, `signoff_top_2_3` | slots valid by the segments that the tracks of the previous crossing took, fresh candidates ranked between new ones and stretched copies; new layout of the top, partition of 2.2 |
 | 2.4 | `162dfc7` | `release_2_4` | valid candidates first in the merge, one track for a muon at a zone boundary in one crossing or over two, spent segments that fit a muon sent in the previous crossing; new layout of the top, partition of 2.2 |
-| 2.5 | `d91fbcc` | `release_2_5` | neighbouring-zone candidates merged, and sent muons carried on, by the fit of all their segments under the widest enabled pattern, so a bending muon at a zone boundary is sent once in one crossing or over two; new layout of the top, partition of 2.2; one open fault (F13) |
+| 2.5 | not yet released (`d91fbcc`) | `release_2_5_record`; `release_2_5` unfinished | neighbouring-zone candidates merged, and sent muons carried on, by the fit of all their segments under the widest enabled pattern, so a bending muon at a zone boundary is sent once in one crossing or over two; new layout of the top, partition of 2.2; one open fault (F13) |
 
-**Release 2.5 is signed off on the recorded run, with one open fault.** `make signoff
+**Both levels of release 2.5 passed sign-off in the recorded run, with one open fault.** `make signoff
 SIGNOFF_FLAGS=--record` on the tree of commit `e883063` (run `release_2_5_record`, 104 minutes)
 gave SIGNOFF PASS for `seg_finder` (29 passed) and `oshakati_tf` (30 passed), passed the
 project's own checks on both routed layouts (scan shift through 15 and 72 chains, four-state
 reset, insertion and skew, flat timing across both levels, and the port budgets of every
 partition pin) and built the views; this README gives its figures. The release run from a clean
-clone of `d91fbcc` (`make signoff SIGNOFF_FLAGS=--release`, run `release_2_5`) has not finished
-at this commit. Design review F13, a valid muon lost behind three invalid candidates of its zone,
+clone of `d91fbcc` (`make signoff SIGNOFF_FLAGS=--release`, run `release_2_5`) did not finish:
+it rebuilt both routed DEFs byte for byte (top `7acaf292...`, partition `b3e461f7...`) and gave
+SIGNOFF PASS for `seg_finder` (30 passed, record and lock included), and the top had passed 22
+checks, bench included, when the session ended it. **Release 2.5 is therefore not yet signed off
+from a clean clone**; that run is the next work. Design review F13, a valid muon lost behind three invalid candidates of its zone,
 is not mended (Open and known weaknesses below). `runs/build_2_5.rst` records the builds and
 these runs.
 
